@@ -1,0 +1,46 @@
+# PLACE AND ROUTE
+# Each stage starts from the database of the stage before it. A stage runs
+# flow/LEVEL/NAME.tcl where the level has its own script, else flow/NAME.tcl.
+PNR_DIR ?= build/pnr
+SLICE_SDC ?= constraints/eca_slice.sdc
+TOP_SDC ?= constraints/eca_top.sdc
+PNR_COMMON := flow/setup.tcl flow/platform.tcl
+PNR_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_scan_replace 6_global_place 7_scan_stitch 8_place
+
+pnr_name = $(subst $(firstword $(subst _, ,$(1)))_,,$(1))
+pnr_script = $(firstword $(wildcard flow/$(1)/$(call pnr_name,$(2)).tcl) flow/$(call pnr_name,$(2)).tcl)
+pnr_env = DESIGN_NAME=$(1) RESULTS_DIR=$(PNR_DIR)/$(1) NETLIST=$(2) SDC_FILE=$(3)
+
+# $(1) level, $(2) netlist, $(3) SDC, $(4) further inputs, $(5) further environment
+define pnr_level
+$(PNR_DIR)/$(1)/1_floorplan.odb: $(2) $(3) $(4)
+
+$(foreach stage,$(PNR_STAGES),$(PNR_DIR)/$(1)/$(stage).odb): $(PNR_DIR)/$(1)/%.odb: $(PNR_COMMON) flow/$(1)/settings.tcl | $(PLATFORM_DIR)/config.mk
+	@mkdir -p $$(@D)
+	$(call pnr_env,$(1),$(2),$(3)) $(5) $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $$(@D)/$$*.log \
+	  $$(call pnr_script,$(1),$$*) >/dev/null 2>&1 || { tail -30 $$(@D)/$$*.log; exit 1; }
+
+$(foreach stage,$(PNR_STAGES),
+$(PNR_DIR)/$(1)/$(stage).odb: $(call pnr_script,$(1),$(stage)))
+
+$(foreach pair,$(join $(wordlist 2,99,$(PNR_STAGES)),$(addprefix :,$(filter-out $(lastword $(PNR_STAGES)),$(PNR_STAGES)))),
+$(PNR_DIR)/$(1)/$(firstword $(subst :, ,$(pair))).odb: $(PNR_DIR)/$(1)/$(lastword $(subst :, ,$(pair))).odb)
+endef
+
+# SLICE VIEWS FOR THE TOP
+# The slice's abstract and timing view come from its placed database until
+# a routed one exists.
+SLICE_VIEWS := $(PNR_DIR)/eca_slice/eca_slice.lef $(PNR_DIR)/eca_slice/eca_slice.lib
+
+$(SLICE_VIEWS) &: flow/abstract.tcl $(PNR_DIR)/eca_slice/8_place.odb
+	$(call pnr_env,eca_slice,$(SLICE_NETLIST),$(SLICE_SDC)) PORT_DRIVERS=0 \
+	  $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(PNR_DIR)/eca_slice/abstract.log flow/abstract.tcl >/dev/null 2>&1 \
+	  || { tail -30 $(PNR_DIR)/eca_slice/abstract.log; exit 1; }
+
+$(eval $(call pnr_level,eca_slice,$(SLICE_NETLIST),$(SLICE_SDC),,))
+$(eval $(call pnr_level,eca_top,$(TOP_NETLIST),$(TOP_SDC),$(SLICE_VIEWS),BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) BLOCK_LIBS=$(word 2,$(SLICE_VIEWS))))
+
+.PHONY: place-slice place-top slice-views
+place-slice: $(PNR_DIR)/eca_slice/8_place.odb
+slice-views: $(SLICE_VIEWS)
+place-top: $(PNR_DIR)/eca_top/8_place.odb
