@@ -1,0 +1,250 @@
+Njombe-ECA design plan
+======================
+
+Njombe-ECA is the partial-stripe erasure-code aligner of the storage DPU. It
+sits between the host DMA engine and the NoC and turns unaligned 512-byte host
+writes into 4 KiB-aligned Reed-Solomon stripe updates. Four identical
+hardened slices (``eca_slice``, instances ``u_slice0`` to ``u_slice3``) each
+merge up to eight new sectors into one old chunk and emit the rewritten chunk
+and four parity-delta lanes. The shared top (``eca_top``) orders descriptors so
+that two updates of one chunk never overlap, and holds the AHB-Lite register
+block. The block is built on ASAP7 at 1.0 GHz.
+
+What is seen at the ports and registers is specified in ``doc/interface.rst``.
+This note covers how the block is built and sized.
+
+Throughput
+----------
+
+A slice takes 16 bytes per cycle on each input stream. Four slices at 1.0 GHz
+give 64 GB/s, the raw rate of the host's PCIe Gen5 x16 link.
+
+One chunk with all eight sectors moves these beats through a slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Beats per chunk
+   * - New sectors (8 x 520 bytes)
+     - 260
+   * - Old chunk
+     - 256
+   * - Rewritten chunk with its CRC beat
+     - 257
+   * - Parity deltas
+     - 256
+
+The sector stream is the longest, so the period is 260 cycles plus the
+turnaround between packets. The target is one chunk per 264 cycles per slice.
+
+Slice
+-----
+
+Data flow
+~~~~~~~~~
+
+* Input registers take ``sec_`` and ``old_`` at the south edge.
+* The sector aligner strips each 8-byte trailer, shifts odd sectors by eight
+  bytes and produces 32 aligned beats per sector. The CRC-32C checker runs over
+  full beats and over the half beats at the ends of odd sectors.
+* The old-chunk buffer has two banks (A and B). Each bank is a pair of
+  ``fakeram_256x64`` macros holding the low and high 64 bits of a beat. The
+  bank alternates by descriptor, so one bank fills while the other is read.
+* The new-sector buffer has two banks of the same shape, alternating with
+  every sector received, across chunk boundaries. The write of one sector
+  therefore never shares a bank with the read of the sector before it.
+* The read sequencer walks the chunk in sector order. It reads only the old
+  bank for an unchanged sector, and both banks at one address for a new
+  sector, starting the cycle after the sector's last write.
+* The delta array merges by mask, XORs old with new data and multiplies each
+  byte by the four coefficients. Each coefficient becomes an 8x8 bit matrix
+  when the descriptor is loaded, so the multiply is one level of AND-XOR per
+  output bit.
+* The merge unit sends the 256 chunk beats and the CRC beat on ``chk_``. The
+  output stage sends the deltas on ``pdl_``.
+
+Every SRAM is single-ported. At full rate each bank does 256 writes and 256
+reads per two chunks (512 operations in 528 cycles, 97% busy). The read of
+sector k ends in the cycle before the first write of sector k+2 to the same
+bank, with no spare cycle, so a bank-busy interlock stalls the aligner and the
+write stage behind a two-beat input skid (DR-9).
+
+Sector-to-delta pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound is counted at the ports, from the cycle in which a sector's last
+beat is accepted to the cycle in which its first delta beat is valid. The
+specification allows 10 cycles and the plan uses 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Last beat accepted at the port
+   * - 1
+     - Input register
+   * - 2
+     - Aligner, trailer strip, CRC update
+   * - 3
+     - SRAM write of the last aligned beat
+   * - 4
+     - First read of the sector (old and new banks)
+   * - 5
+     - SRAM outputs registered beside the macros
+   * - 6
+     - Merge and XOR registered, CRC verdict ready
+   * - 7
+     - GF multiply registered
+   * - 8
+     - Output register, ``pdl_valid``
+
+The read sequencer paces ``sec_ready`` so that a new sector completes just
+before the chunk output reaches it. A sector then waits in the buffer only for
+its CRC verdict.
+
+Backpressure
+~~~~~~~~~~~~
+
+``chk_ready`` and ``pdl_ready`` are registered. The registered stall holds every
+stage from the SRAM output register to the output register by its enable, and
+a one-beat skid at the output takes the beat that advanced in the cycle before
+the stall. A stalled read repeats its address, because the SRAM model's output
+is unknown after a cycle without a read. This keeps the output buffering to
+one beat of 650 bits instead of a skid of pipeline depth (DR-8).
+
+Top
+---
+
+* Descriptor dispatch: an input register per ``dsc_`` port and a round-robin
+  arbiter that picks one registered descriptor per cycle for lookup.
+* Conflict tracker: 32 entries of key, slice, state (FREE, BUSY, HELD) and
+  count. The key is compared with all entries in one cycle, and the entries
+  are updated in that cycle, so the next lookup sees the result. Each entry
+  computes one next state per cycle from every event that names it (DR-1).
+* Deferred queue: 256 entries of 128 bits in two ``fakeram_256x64`` macros,
+  strict FIFO, with a prefetched head register and a one-entry push buffer.
+* Issue queue of four descriptors and a completion queue per slice. The
+  tracker entry index travels with the descriptor on ``iss_`` and returns on
+  ``done_`` (DR-2). ISSUED is sent when a descriptor enters its issue queue
+  (DR-3).
+* AHB-Lite slave on ``hclk`` with configuration, status and per-slice counters.
+  Multi-bit values cross by request and acknowledge with held data (DR-6).
+
+The ordering protocol was model-checked before the tracker RTL was written
+(``model/``, run by ``make model``).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Reaches
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - Slices, dispatch, tracker, queues, counters
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - AHB slave and registers
+
+``clk`` and ``hclk`` are asynchronous. Each crossing has a two-flop synchronizer
+(``eca_sync``) or is qualified by one. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of at most one destination period, with
+``set_false_path -hold``. No clock group or blanket false path is used.
+
+Each reset passes through ``eca_reset_sync`` in its own domain, for assertion
+as well as release. Assertion is synchronized too, so the gates that force
+valid and ready low never switch in the setup window of a neighbour's
+registers. Every other flip-flop takes the synchronized reset as a synchronous
+reset, because no ASAP7 scan flop has an asynchronous reset. Clock gates
+(``eca_clock_gate`` over the ASAP7 ICG) are open while their domain's reset is
+asserted, so the flops behind them take the reset (DR-5).
+
+Test
+----
+
+Full scan with muxed scan flops, inserted after synthesis. Chains are
+stitched by placement, hold at most 500 flops, never mix clocks and never end
+on a synchronizer's first stage. Each slice has 24 chains on its own ports.
+The top has 8 chains on ``clk`` and 2 on ``hclk``, and passes the slices' chains to
+top-level ports. ``test_mode`` bypasses the reset synchronizers, and ``scan_en``
+opens every clock gate.
+
+Floorplan
+---------
+
+Utilization is the synthesized standard-cell area over the placeable core
+area, which is the core less the macros, their halos and the channels between
+them.
+
+Slice
+~~~~~
+
+* Macro area: one ``fakeram_256x64`` is 16.72 x 42 um. With a 2 um halo it
+  takes 20.72 x 46 um, so eight take 7,625 um2.
+* Cell area: about 3,100 um2 at ``NUM_PARITY`` = 4 by the plan's estimate. At
+  52% of the placeable area this needs about 6,000 um2 beside the macro
+  clusters, which gives an outline of about 135 x 105 um.
+* Bytes 0 to 7 of every stream run on the west half and bytes 8 to 15 on the
+  east half. Each half holds a cluster of four macros (its half of old A,
+  old B, new A and new B). Pin edges face the slice centre, so west macros are
+  mirrored (MY). A channel of at least 6 um is left wherever a pin edge faces
+  another macro.
+* ``sec_`` and ``old_`` pins are on the south edge in M5. ``chk_`` and ``pdl_``
+  pins are on the north edge in M5, each byte's chunk bits beside its four
+  delta bytes. ``clk``, ``rst_n``, ``iss_``, ``done_`` and scan are on the west edge
+  in M4 and M6.
+* The slice routes to M6, with power straps on M5 and M6 and its supply pins
+  on M6.
+
+Top
+~~~
+
+* Outline about 330 x 248 um (4:3, wider than tall). The 2x2 slice array is
+  2 x 135 + 10 = 280 um wide and 2 x 105 + 10 = 220 um tall. A west column of
+  about 40 um holds dispatch, tracker, deferred queue (both macros), AHB, CDC
+  and reset synchronizers. North and south strips of about 14 um hold the
+  stream port buffers.
+* ``u_slice0`` and ``u_slice1`` form the south row, ``u_slice2`` and ``u_slice3``
+  the north row, all in R0. Channels between slices are plain and 10 um at
+  most.
+* M7 runs vertically with a 0.064 um pitch. The NoC owns every third track
+  over the whole outline (one track each 0.192 um), which the top blocks. The
+  south row's outputs (about 650 per slice) cross the north row on the other
+  two thirds, and the north row's inputs cross the south row the same way.
+* ``clk`` enters at the west edge. A balanced trunk in the channels reaches the
+  clock pin at the middle of each slice's west edge.
+* Power is an M8 and M9 mesh over the whole outline, stitched to the slices'
+  M6 supply pins by minimum-width V6 and V7 stacks on free M7 tracks. No M7
+  strap is drawn, because the narrowest wide M7 wire with its spacing covers a
+  NoC track (DR-11).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Cells
+     - Slice about 27,000 at ``NUM_PARITY`` = 4, top about 15,000, total about
+       123,000. SRAMs 4 x 8 + 2 = 34
+   * - SRAM timing
+     - Clock to output 218 ps (typical view only, derated 10%), setup and hold
+       50 ps
+   * - Static IR drop
+     - 3% per rail in all: 1.0% inside a slice and 2.0% in the top, with 4 mW
+       per active SRAM
+   * - SLVT
+     - At most 28% of cells at each level, LVT free
+   * - Setup and hold uncertainty
+     - 30 ps and 8 ps, with 5% OCV derates on cells and nets
