@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/pnr.mk
 -include model/model.mk
+include flow/layout.mk
 
 SIGNOFF ?= signoff
 

@@ -81,12 +81,12 @@ set_output_delay {*}$core -min 0 $outputs
 # WEST EDGE: SCAN
 # Chains never mix clocks. The two highest chains are the top's hclk chains,
 # all others run on clk.
-set fabric_chains {104 105}
+set fabric_chains {112 113}
 set core_in {}
 set core_out {}
 set fabric_in {}
 set fabric_out {}
-for {set chain 0} {$chain < 106} {incr chain} {
+for {set chain 0} {$chain < 114} {incr chain} {
     if {$chain in $fabric_chains} {
         lappend fabric_in "scan_in\[$chain\]"
         lappend fabric_out "scan_out\[$chain\]"

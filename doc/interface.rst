@@ -118,9 +118,9 @@ feeds slice ``s`` only, and the completions of slice ``s`` leave on ``cpl_`` por
      - Scan shift enable, test mode (both 0 in functional use)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 106
+     - 114
      -
-     - Scan chains: 24 per slice, then 8 on ``clk`` and 2 on ``hclk``
+     - Scan chains: 24 per slice, then 16 on ``clk`` and 2 on ``hclk``
 
 Streams use valid and ready. A transfer happens in a cycle in which both are
 high. Once valid is high it stays high, with its data unchanged, until the
@@ -418,5 +418,5 @@ synchronizers) for scan. ``scan_en`` = 1 shifts every chain by one bit per
 clock edge and opens every clock gate. Chains hold at most 500 flip-flops, each
 chain has one clock, and ``scan_out[i]`` follows ``scan_in[i]``. Chains 0 to 95
 lie in the slices (24 each, slice ``s`` on chains ``24*s`` to ``24*s+23``), 96 to
-103 in the top on ``clk`` and 104 to 105 in the top on ``hclk``. Both inputs are
+111 in the top on ``clk`` and 112 to 113 in the top on ``hclk``. Both inputs are
 0 in functional use.

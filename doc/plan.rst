@@ -174,7 +174,7 @@ Test
 Full scan with muxed scan flops, inserted after synthesis. Chains are
 stitched by placement, hold at most 500 flops, never mix clocks and never end
 on a synchronizer's first stage. Each slice has 24 chains on its own ports.
-The top has 8 chains on ``clk`` and 2 on ``hclk``, and passes the slices' chains to
+The top has 16 chains on ``clk`` and 2 on ``hclk``, and passes the slices' chains to
 top-level ports. ``test_mode`` bypasses the reset synchronizers, and ``scan_en``
 opens every clock gate.
 

@@ -17,7 +17,7 @@ package eca_pkg;
 
   // SCAN CHAINS
   localparam int SLICE_CHAINS     = 24;
-  localparam int TOP_CLK_CHAINS   = 8;
+  localparam int TOP_CLK_CHAINS   = 16;
   localparam int TOP_HCLK_CHAINS  = 2;
   localparam int TOP_CHAINS       = NUM_SLICES * SLICE_CHAINS + TOP_CLK_CHAINS + TOP_HCLK_CHAINS;
 

@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] .. setup.tcl]
+
+read_stage 2_macros
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set die_bottom [um [$die yMin]]
+set die_top    [um [$die yMax]]
+
+# SLICE PIN STRETCHES
+# Top pins of a stream stand right above or below that slice's own pins,
+# byte by byte, so that the wires cross the slices straight on M7.
+set slice_master_cell [$db findMaster $slice_master]
+proc pin_stretch {slice names} {
+  set low Inf
+  set high -Inf
+  foreach name $names {
+    set mterm [$::slice_master_cell findMTerm $name]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set low  [expr {min($low,  [um [$box xMin]])}]
+        set high [expr {max($high, [um [$box xMax]])}]
+      }
+    }
+  }
+  set origin [um [lindex [$slice getLocation] 0]]
+  return [list [expr {$origin + $low - 0.5}] [expr {$origin + $high + 0.5}]]
+}
+
+set slices {}
+foreach inst [instances_of $slice_master] {
+  regexp {(\d+)$} [$inst getName] -> index
+  dict set slices $index $inst
+}
+set lanes [expr {[llength [get_ports pdl_data*]] / [llength [get_ports chk_data*]]}]
+set beat_bits [expr {[llength [get_ports chk_data*]] / [dict size $slices]}]
+set bytes [expr {$beat_bits / 8}]
+
+# NORTH AND SOUTH EDGES
+# Each column of slices has both slices' pins of a byte in one stretch.
+foreach {south north} {0 2 1 3} {
+  set anchor [dict get $slices $south]
+  for {set byte 0} {$byte < $bytes} {incr byte} {
+    set outputs {}
+    set inputs {}
+    foreach slice [list $south $north] {
+      set bit [expr {$beat_bits * $slice + 8 * $byte}]
+      lappend outputs {*}[bits chk_data $bit 8]
+      for {set lane 0} {$lane < $lanes} {incr lane} {
+        lappend outputs {*}[bits pdl_data [expr {$beat_bits * ($lanes * $slice + $lane) + 8 * $byte}] 8]
+      }
+      lappend inputs {*}[bits sec_data $bit 8] {*}[bits old_data $bit 8]
+    }
+    set slice_outputs [bits chk_data [expr {8 * $byte}] 8]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      lappend slice_outputs {*}[bits pdl_data [expr {$beat_bits * $lane + 8 * $byte}] 8]
+    }
+    set slice_inputs [concat [bits sec_data [expr {8 * $byte}] 8] [bits old_data [expr {8 * $byte}] 8]]
+    place_group north {M5 M7} {*}[pin_stretch $anchor $slice_outputs] $outputs
+    place_group south {M5} {*}[pin_stretch $anchor $slice_inputs] $inputs
+  }
+
+  set outputs {}
+  set inputs {}
+  foreach slice [list $south $north] {
+    foreach port {chk_valid chk_ready chk_last pdl_valid pdl_ready pdl_last} {
+      lappend outputs "$port\[$slice\]"
+    }
+    lappend outputs {*}[bits pdl_sector [expr {3 * $slice}] 3]
+    foreach port {sec_valid sec_ready sec_last old_valid old_ready} {
+      lappend inputs "$port\[$slice\]"
+    }
+  }
+  place_group north {M5 M7} {*}[pin_stretch $anchor {chk_valid chk_ready chk_last pdl_valid pdl_ready pdl_last pdl_sector[0] pdl_sector[1] pdl_sector[2]}] $outputs
+  place_group south {M5} {*}[pin_stretch $anchor {sec_valid sec_ready sec_last old_valid old_ready}] $inputs
+}
+
+# WEST EDGE
+# Descriptors, completions and scan of the south slices lie below the
+# deferred queue, those of the north slices above it. The SRAMs' span
+# takes clocks, resets, test controls and AHB on M6, which runs over them.
+set sram_low Inf
+set sram_high -Inf
+foreach inst [instances_of $sram_master] {
+  set sram_low  [expr {min($sram_low,  [um [[$inst getBBox] yMin]])}]
+  set sram_high [expr {max($sram_high, [um [[$inst getBBox] yMax]])}]
+}
+set middle [expr {($sram_low + $sram_high) / 2}]
+set slice_chains [lindex [dict get $scan_chains clk] 0]
+set chains_per_slice [expr {$slice_chains / [dict size $slices]}]
+
+proc slice_ports {slices} {
+  global chains_per_slice scan_in_port scan_out_port
+  set names {}
+  foreach slice $slices {
+    lappend names "dsc_valid\[$slice\]" "dsc_ready\[$slice\]" {*}[bits dsc_data [expr {112 * $slice}] 112]
+    lappend names "cpl_valid\[$slice\]" "cpl_ready\[$slice\]" "cpl_kind\[$slice\]"
+    lappend names {*}[bits cpl_tag [expr {16 * $slice}] 16] {*}[bits cpl_status [expr {9 * $slice}] 9]
+    for {set chain 0} {$chain < $chains_per_slice} {incr chain} {
+      set port [expr {$slice * $chains_per_slice + $chain}]
+      lappend names "$scan_in_port\[$port\]" "$scan_out_port\[$port\]"
+    }
+  }
+  return $names
+}
+
+place_group west {M4 M6} [expr {$die_bottom + 1.0}] [expr {$sram_low - 1.0}] [slice_ports {0 1}]
+place_group west {M4 M6} [expr {$sram_high + 1.0}] [expr {$die_top - 1.0}] [slice_ports {2 3}]
+
+set own_scan {}
+dict for {clock chain_ports} $scan_chains {
+  lassign $chain_ports first count
+  foreach port [bits $scan_in_port $first $count] {
+    lappend own_scan $port [string map [list $scan_in_port $scan_out_port] $port]
+  }
+}
+set ahb [lmap port [get_ports ahb_*] {get_full_name $port}]
+place_group west {M6} $sram_low [expr {$middle - 3.0}] [concat $ahb hclk hresetn]
+place_group west {M6} [expr {$middle - 3.0}] [expr {$middle + 3.0}] {rst_n clk scan_en test_mode}
+place_group west {M6} [expr {$middle + 3.0}] $sram_high $own_scan
+
+check_pins_placed
+
+write_stage 3_pins

@@ -1,0 +1,61 @@
+set sram_master  fakeram_256x64
+set slice_master eca_slice
+
+# FLOORPLAN
+set core_margin     1.08
+set site            asap7sc7p5t
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set column_width    40.0      ;# west column for dispatch, tracker, deferred queue, AHB
+set strip_height    14.04     ;# north and south strips for the stream port buffers
+set slice_channel   8.0       ;# between the slice columns
+set row_channel_min 6.0       ;# between the slice rows, at most 10 um
+set row_channel_max 10.0
+
+# NoC wiring owns every third M7 track over the whole block.
+set noc_layer       M7
+set noc_track_step  3
+set noc_track_phase 0
+
+# MACROS
+set tap_cell      TAPCELL_ASAP7_75t_R
+set tap_distance  25
+set macro_halo    2.0
+set slice_slots {
+  u_slice0  {west south}
+  u_slice1  {east south}
+  u_slice2  {west north}
+  u_slice3  {east north}
+}
+set deferred_slots {
+  u_sram_low   lower
+  u_sram_high  upper
+}
+
+# PINS
+set pin_spacing_tracks 2
+
+# POWER
+# M6 straps match the slice's supply pins, and the M8 straps lie over them.
+set rail_width    0.018
+set m5_width      0.12
+set m5_pitch      5.4
+set m6_width      0.288
+set m6_pitch      5.4
+set m8_width      1.0
+set m9_width      1.6
+set m9_pitch      10.8
+set stack_track_step  15      ;# one V6 and V7 stack every 15 M7 tracks
+set stack_track_phase 1       ;# never a NoC track
+
+# SCAN
+set scan_chains        {clk {96 16} hclk {112 2}}   ;# clock port, first scan port, chain count
+set scan_max_length    500
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set sync_first_stage   *first_stage*
+
+# PLACEMENT
+set place_density      0.60
+set routing_adjustment 0.25
