@@ -5,7 +5,7 @@ PNR_DIR ?= build/pnr
 SLICE_SDC ?= constraints/eca_slice.sdc
 TOP_SDC ?= constraints/eca_top.sdc
 PNR_COMMON := flow/setup.tcl flow/platform.tcl
-PNR_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_scan_replace 6_global_place 7_scan_stitch 8_place
+PNR_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_scan_replace 6_global_place 7_scan_stitch 8_place 9_check_placed
 
 pnr_name = $(subst $(firstword $(subst _, ,$(1)))_,,$(1))
 pnr_script = $(firstword $(wildcard flow/$(1)/$(call pnr_name,$(2)).tcl) flow/$(call pnr_name,$(2)).tcl)
@@ -41,6 +41,47 @@ $(eval $(call pnr_level,eca_slice,$(SLICE_NETLIST),$(SLICE_SDC),,))
 $(eval $(call pnr_level,eca_top,$(TOP_NETLIST),$(TOP_SDC),$(SLICE_VIEWS),BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) BLOCK_LIBS=$(word 2,$(SLICE_VIEWS))))
 
 .PHONY: place-slice place-top slice-views
-place-slice: $(PNR_DIR)/eca_slice/8_place.odb
+place-slice: $(PNR_DIR)/eca_slice/9_check_placed.odb
 slice-views: $(SLICE_VIEWS)
-place-top: $(PNR_DIR)/eca_top/8_place.odb
+place-top: $(PNR_DIR)/eca_top/9_check_placed.odb
+
+# PLACED DESIGN CHECK REFUSALS
+# The check must refuse copies of the placed slice that hold one fault each,
+# every one with its own message.
+REFUSE_DIR ?= build/check_refuses
+SLICE_PLACED_ODB := $(PNR_DIR)/eca_slice/8_place.odb
+REFUSE_CASES := unmatched unconstrained overlap unpowered floating
+
+# $(1) case, $(2) edit script
+define refuse_edit
+	PLACED_ODB=$(SLICE_PLACED_ODB) EDITED_ODB=$(REFUSE_DIR)/$(1)/8_place.odb \
+	  $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(REFUSE_DIR)/$(1)/edit.log $(2) >/dev/null 2>&1 \
+	  || { tail -10 $(REFUSE_DIR)/$(1)/edit.log; exit 1; }
+endef
+
+# $(1) case, $(2) constraints, $(3) message that the check must give
+define refuse_check
+	! DESIGN_NAME=eca_slice RESULTS_DIR=$(REFUSE_DIR)/$(1) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(2) \
+	  $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(REFUSE_DIR)/$(1)/check.log flow/check_placed.tcl >/dev/null 2>&1
+	grep -q 'placed design refused' $(REFUSE_DIR)/$(1)/check.log
+	grep -E '$(3)' $(REFUSE_DIR)/$(1)/check.log
+endef
+
+.PHONY: check-placed-refuses
+check-placed-refuses: $(SLICE_PLACED_ODB) $(PNR_COMMON) flow/check_placed.tcl \
+                      tests/cases/macro_overlap.tcl tests/cases/unpowered_cell.tcl tests/cases/floating_strap.tcl
+	rm -rf $(REFUSE_DIR)
+	mkdir -p $(addprefix $(REFUSE_DIR)/,$(REFUSE_CASES))
+	sed '$$a set_input_delay -clock clk -max 400 [get_ports sec_spare]' $(SLICE_SDC) >$(REFUSE_DIR)/unmatched/eca_slice.sdc
+	sed '/^set_output_delay .*scan_out/d' $(SLICE_SDC) >$(REFUSE_DIR)/unconstrained/eca_slice.sdc
+	! cmp -s $(SLICE_SDC) $(REFUSE_DIR)/unconstrained/eca_slice.sdc
+	cp $(SLICE_PLACED_ODB) $(REFUSE_DIR)/unmatched/8_place.odb
+	cp $(SLICE_PLACED_ODB) $(REFUSE_DIR)/unconstrained/8_place.odb
+	$(call refuse_edit,overlap,tests/cases/macro_overlap.tcl)
+	$(call refuse_edit,unpowered,tests/cases/unpowered_cell.tcl)
+	$(call refuse_edit,floating,tests/cases/floating_strap.tcl)
+	$(call refuse_check,unmatched,$(REFUSE_DIR)/unmatched/eca_slice.sdc,^FAIL unmatched: get_ports sec_spare matched nothing)
+	$(call refuse_check,unconstrained,$(REFUSE_DIR)/unconstrained/eca_slice.sdc,^FAIL unconstrained: scan_out\[0\] )
+	$(call refuse_check,overlap,$(SLICE_SDC),^FAIL macro: .* overlaps )
+	$(call refuse_check,unpowered,$(SLICE_SDC),^FAIL supply: .*/VDD is not connected)
+	$(call refuse_check,floating,$(SLICE_SDC),^FAIL supply: VDD has unconnected parts)
