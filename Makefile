@@ -4,7 +4,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/pnr.mk
--include model/model.mk
+include tools/eqcheck.mk
+include model/model.mk
 include flow/layout.mk
 
 SIGNOFF ?= signoff

@@ -1,0 +1,49 @@
+{
+  "top": "eca_slice",
+  "files": [
+    "rtl/common/eca_pkg.sv",
+    "rtl/common/eca_sync.sv",
+    "rtl/common/eca_reset_sync.sv",
+    "rtl/common/eca_clock_gate.sv",
+    "rtl/common/eca_sram.sv",
+    "rtl/slice/eca_buffer_bank.sv",
+    "rtl/slice/eca_crc32c_step.sv",
+    "rtl/slice/eca_delta_array.sv",
+    "rtl/slice/eca_descriptor_control.sv",
+    "rtl/slice/eca_gf_matrix.sv",
+    "rtl/slice/eca_merge_unit.sv",
+    "rtl/slice/eca_old_intake.sv",
+    "rtl/slice/eca_output_stage.sv",
+    "rtl/slice/eca_read_sequencer.sv",
+    "rtl/slice/eca_sector_aligner.sv",
+    "rtl/slice/eca_sector_crc.sv",
+    "rtl/slice/eca_sector_intake.sv",
+    "rtl/slice/eca_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
