@@ -236,10 +236,42 @@ Performance
 
 * Sector-to-delta latency: counted at the ports from the cycle in which the
   last beat of a masked sector is accepted on ``sec_`` to the cycle in which its
-  first delta beat is valid on ``pdl_``, with no backpressure, at most 10
-  cycles.
+  first delta beat is valid on ``pdl_``, with no backpressure and the old chunk
+  streamed without gaps, at most 10 cycles. Gaps in ``old_valid`` hold the
+  chunk output back, because a sector's delta needs its old data.
 * Throughput: with full masks, the DMA engine keeping both input streams full
   and no backpressure, one chunk per 264 cycles per slice or better.
+
+Slice boundary
+--------------
+
+Each slice connects to the top by two handshakes, which the top's bench
+sees only through the top's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (slice)
+     - Meaning
+   * - ``iss_valid``, ``iss_ready``
+     - in, out
+     - Issued descriptor. ``iss_ready`` is high while the slice has a free
+       descriptor slot. It holds two, one being output and one whose old
+       chunk is filling.
+   * - ``iss_desc``, ``iss_entry``
+     - in
+     - Descriptor and its tracker entry
+   * - ``done_valid``, ``done_ready``
+     - out, in
+     - Chunk done, raised once the CRC beat has been accepted on ``chk_``.
+       While a done waits, the next chunk's CRC beat is held back.
+   * - ``done_entry``, ``done_tag``, ``done_status``
+     - out
+     - Tracker entry, tag and DONE status of that chunk
+
+The CRC beat, and with it the done, waits until the descriptor's sector
+packet has ended, so that the framing flag is known.
 
 Ordering
 --------
@@ -266,6 +298,22 @@ time.
 The lookup stalls (the chosen port keeps its descriptor) when a miss finds no
 FREE entry, when a miss finds its slice's issue queue full, or when a hit finds
 the deferred queue full.
+
+These rules were settled with the protocol models (``model/``):
+
+* The order of one key is its lookup order: transfer order on one port, and
+  the arbiter's order between ports. A DMA engine that needs an order between
+  two ports sends the second descriptor after the first one's ISSUED.
+* A stalled descriptor stays in its input register, and the round-robin
+  pointer moves past it, so a stall for one slice never blocks another port.
+* A release goes ahead of a miss into the same issue queue. The queue takes
+  both in one cycle if it has two free places, and otherwise the miss stalls.
+* A release reads the registered entry state, so ``done_`` and a release never
+  name one entry in the same cycle.
+* Full and room are judged on registered counts, with no credit for a release
+  or an ``iss_`` transfer in the same cycle. The deferred-queue occupancy counts
+  the push buffer, the SRAM words, a read in flight and the head register.
+* A miss takes the lowest-numbered FREE entry.
 
 Where requests meet
 -------------------

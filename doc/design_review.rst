@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Each finding below came with a
+failing case. A second set of cases (R2) was found later by reading the plan
+and the requirements, and the protocol models added their own (M). Bench runs
+are named by their ``+test=`` argument in ``designs/eca_top.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A ``done_`` and a lookup hit on one tracker entry in one cycle. The hit
+       sets the count to 1 while ``done_`` reads 0 and frees the entry, so a
+       later miss of that key overtakes the deferred descriptor.
+     - Serious
+     - Each entry computes one next state per cycle from all events, with
+       count + hit - release, and ``done_`` goes to HELD when that count is
+       above zero.
+     - Tracker model (``model/eca_tracker.m``), run ``conflicts``
+   * - DR-2
+     - ``done_`` named only the slice, so with several entries BUSY on one
+       slice it could free the wrong one.
+     - Serious
+     - The entry index travels on ``iss_`` and returns on ``done_``.
+     - Run ``conflicts`` (four or more in flight per slice, same keys on other
+       slices)
+   * - DR-3
+     - ISSUED sent only when an old bank freed put the DMA engine's reaction
+       time into the chunk period.
+     - Serious
+     - ISSUED is sent when the descriptor enters the issue queue, and
+       ``old_ready`` holds the old stream until a bank is free.
+     - Run ``workload`` with a 40-cycle reaction to ISSUED, figure
+       ``chunk_cycles``
+   * - DR-4
+     - A failed last sector sent no delta beat that could carry ``pdl_last``,
+       so two descriptors' deltas ran together.
+     - Serious
+     - Every mask bit gives 32 delta beats, zero for a failed sector, and
+       ``pdl_last`` ends every non-empty delta packet.
+     - Run ``errors`` (CRC error on the last masked sector, then another
+       descriptor), run ``masks`` (mask zero)
+   * - DR-5
+     - Flops behind clock gates took no edge during reset, so tracker entries
+       and AHB registers came up unknown.
+     - Serious
+     - Every clock gate is open while its domain's synchronized reset is
+       asserted, and the minimum reset length counts those edges.
+     - Run ``reset_both`` from a random start state, gate-level simulation
+       from random starts
+   * - DR-6
+     - A reset of one domain during a crossing could tear the held data.
+     - Serious
+     - Held crossing data is never reset, both ends return to idle on either
+       reset, and the source sends its values again after either reset.
+     - Runs ``reset_ahb`` and ``reset_core`` (each reset in each cycle of a
+       handshake)
+   * - DR-7
+     - The slice outline could not hold its cells at 52% utilization.
+     - Serious
+     - Utilization is measured over the placeable area, which sets the slice
+       at about 135 x 105 um and the top at about 330 x 248 um.
+     - Floorplan check in CI (``make check-floorplan``), placed utilization
+       in ``runs/``
+   * - DR-8
+     - An output skid of pipeline depth cost a third of the slice's area.
+     - Serious
+     - Registered stall, a one-beat skid, and a stalled read repeats its
+       address.
+     - Run ``backpressure``, slice cell count at synthesis
+   * - DR-9
+     - Reading sector k and writing sector k+2 shared a bank with no spare
+       cycle, so a one-cycle ``chk_ready`` drop collided them.
+     - Minor
+     - A bank-busy interlock stalls the aligner and write stage behind a
+       two-beat input skid.
+     - Run ``backpressure`` (``chk_ready`` dropped at each cycle around a
+       sector boundary)
+   * - DR-10
+     - An input port could take a transfer in the cycle its reset began.
+     - Minor
+     - Every ready and valid output is gated by the synchronized reset.
+     - Runs ``reset_core``, ``reset_ahb`` and ``reset_both``
+   * - DR-11
+     - M7 straps would cover NoC tracks.
+     - Minor
+     - M8 is stitched to the slices' M6 by minimum-width V6 and V7 stacks on
+       free M7 tracks. No M7 strap is drawn.
+     - Top power grid script, the NoC-track check on the routed top (not yet
+       run)
+   * - R2-1
+     - A deferred update could merge into a stale old chunk if the DMA engine
+       read the store before the earlier chunk's write had landed.
+     - Serious
+     - The interface states that the old chunk is read only after ISSUED and
+       that the read returns every chunk accepted on ``chk_`` before it. The
+       top releases a deferred descriptor only after the earlier chunk's last
+       beat is accepted.
+     - Run ``conflicts`` (the store model updates at ``chk_last`` and is read at
+       ISSUED, and checks the order)
+   * - R2-2
+     - An AHB write in the first cycle after ``hresetn`` rose completed its
+       address phase while the slave was still in reset, and was lost.
+     - Serious
+     - A front end records address phases, also while the register block is
+       leaving reset, and holds ``ahb_hreadyout`` low until it can perform
+       them.
+     - Run ``reset_ahb`` (NONSEQ write in the first cycle after reset, with
+       ``ahb_hready`` driven high)
+   * - R2-3
+     - Asynchronous reset assertion switched ``chk_valid`` and ``sec_ready``
+       inside a running neighbour's setup window.
+     - Serious
+     - Assertion passes through the synchronizer flops as well as release,
+       and the port gates use that registered reset.
+     - Reset synchronizer RTL, runs ``reset_core`` and ``reset_both``
+   * - R2-4
+     - A misplaced ``sec_last`` had two readings, one of which misaligned every
+       later packet and hung the slice.
+     - Serious
+     - ``sec_last`` always ends the packet. Incomplete sectors count as CRC
+       failures and extra beats are discarded, both with the framing flag.
+     - Run ``errors`` (early and late ``sec_last``)
+   * - R2-5
+     - Clearing one slice's enable could stop that slice's issue queue and,
+       through the strict FIFO deferred queue, hang the other slices.
+     - Serious
+     - The enable only blocks new ``dsc_`` transfers in the top. Accepted and
+       deferred descriptors still issue and complete.
+     - Run ``ahb`` (enable cleared in mid-traffic with descriptors deferred)
+   * - M-1
+     - Tracker model with ``done_`` reading the old count: key A misses into
+       entry 0, then A's ``done_`` and a second A's hit meet on entry 0, the
+       entry goes FREE and a third A is issued ahead of the second (5 cycles).
+     - Serious (if built)
+     - None needed: the specified count + hit - release rule passes the model.
+       The trace is kept as a patch that the model must refuse.
+     - ``make model-fault``, run ``conflicts``
+   * - M-2
+     - Message model with ``done_`` naming only the slice: A and B issued to
+       slice 0 in entries 1 and 0, and A's ``done_`` frees B's entry.
+     - Serious (if built)
+     - None needed: the entry index returns on ``done_``.
+     - ``make model-fault``, run ``conflicts``
+   * - M-3
+     - The RTL compares the key one cycle ahead in a lookup register, with a
+       fix-up for an entry allocated in that cycle. Neither the plan nor the
+       models have that stage.
+     - Open
+     - Bench assertions on the tracker's order. The model has not been
+       extended to this stage.
+     - Run ``conflicts`` (two ports, one key, one cycle)
