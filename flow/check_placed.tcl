@@ -157,7 +157,13 @@ set scan_outputs 0
 foreach pin [sta::endpoints] {
   incr endpoints
   set name [get_full_name $pin]
+  # A macro or block pin that neither drives a load nor has a check in its
+  # view is a loose end, not an endpoint; check_setup does not list it either.
   if {![timed $pin] && ![dict exists $unconstrained $name]} {
+    if {![$pin is_top_level_port] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      puts "INFO $name is an unused macro pin (no load and no timing check)"
+      continue
+    }
     dict set unconstrained $name "no timing check"
   }
   if {[$pin is_top_level_port]} {

@@ -2,6 +2,20 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_stage 7_scan_stitch
 
+# SCAN OUTPUT BUFFERS
+# Where the last flop of a chain also drives logic, its scan output gets a
+# buffer of its own, so that the long wire to the scan pin loads no
+# functional path.
+set scan_buffers 0
+foreach port [get_ports $scan_out_port*] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads]} {
+    insert_buffer -buffer_cell [get_lib_cells */$port_buffer] -load_pins $port -buffer_name scan_out -net_name scan_out
+    incr scan_buffers
+  }
+}
+puts "Scan outputs: $scan_buffers buffered apart from logic"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -virtual_cts -incremental -density $place_density
 
@@ -10,12 +24,19 @@ global_placement -timing_driven -virtual_cts -incremental -density $place_densit
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# SETUP REPAIR
+# Hold waits for the clock tree, since ideal clocks give it nothing to go by.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 # REPORTS
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
+report_worst_slack -min -digits 1
 report_design_area
 
 set cell_area 0.0

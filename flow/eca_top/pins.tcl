@@ -122,4 +122,133 @@ place_group west {M6} [expr {$middle + 3.0}] $sram_high $own_scan
 
 check_pins_placed
 
+# STREAM CROSSINGS
+# A stream of a south slice reaches the north edge over the north slice, and
+# one of a north slice the south edge over the south slice, on M7. Each such
+# wire stays one straight span and is kept as it is, because a buffer along
+# it could only stand beside the slice that it crosses and would pull the
+# wire through the channels. An output gets one buffer at its slice pin, in
+# the rows between the slices, and an input is driven by its port alone.
+# Repairs leave these paths alone, since nothing on the top can shorten them.
+set slice_boxes [lmap inst [instances_of $slice_master] {$inst getBBox}]
+proc crosses {x low high} {
+  foreach box $::slice_boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && [$box yMin] >= $low && [$box yMax] <= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Free stretches of the rows that lie wholly between the slice rows, less
+# the places of the taps and end caps.
+set south_row [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
+set channel_low  [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box yMin] == $south_row ? [$box yMax] : 0}}]]
+set channel_high [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box yMin] > $south_row ? [$box yMin] : Inf}}]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set free {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_low || [$box yMax] > $channel_high} {
+    continue
+  }
+  dict set free $row [list [list [$box xMin] [$box xMax]]]
+}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict for {row stretches} $free {
+    if {[[$row getBBox] yMin] != [$box yMin]} {
+      continue
+    }
+    set cut {}
+    foreach stretch $stretches {
+      lassign $stretch left right
+      if {[$box xMax] <= $left || [$box xMin] >= $right} {
+        lappend cut $stretch
+        continue
+      }
+      if {[$box xMin] > $left} { lappend cut [list $left [$box xMin]] }
+      if {[$box xMax] < $right} { lappend cut [list [$box xMax] $right] }
+    }
+    dict set free $row $cut
+  }
+}
+
+set buffer_master [$db findMaster $cross_buffer]
+set buffer_width [$buffer_master getWidth]
+set crossings {}
+foreach net [$block getNets] {
+  set ports [$net getBTerms]
+  set pins [$net getITerms]
+  if {[llength $ports] != 1 || [llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin [lindex $pins 0]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [[lindex $ports 0] getFirstPinLocation] found port_x port_y
+  if {![crosses $pin_x [expr {min($pin_y, $port_y)}] [expr {max($pin_y, $port_y)}]]} {
+    continue
+  }
+  lappend crossings [list $pin_x $net $pin]
+}
+
+set buffered 0
+foreach crossing [lsort -integer -index 0 $crossings] {
+  lassign $crossing pin_x net pin
+  if {[$pin isOutputSignal]} {
+    # The nearest free place in any channel row, at most a few microns along.
+    set best {}
+    set wanted [expr {$pin_x - $buffer_width / 2}]
+    dict for {row stretches} $free {
+      set origin [lindex [$row getOrigin] 0]
+      foreach stretch $stretches {
+        lassign $stretch left right
+        set x [expr {$origin + max(0, round(double($wanted - $origin) / $site_width)) * $site_width}]
+        set x [expr {max($x, $left)}]
+        if {$x + $buffer_width > $right} {
+          continue
+        }
+        set distance [expr {abs($x - $wanted)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $row $x]
+        }
+      }
+    }
+    lassign $best distance row x
+    if {![llength $best] || $distance > [dbu $cross_reach]} {
+      error "no room for the buffer of [$net getName] within $cross_reach um of its slice pin"
+    }
+    set y [[$row getBBox] yMin]
+    set buffer [insert_buffer -buffer_cell [get_lib_cells */$cross_buffer] -net [get_nets [$net getName]] \
+      -location [list [um $x] [um $y]] -buffer_name cross -net_name cross]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    set cut {}
+    foreach stretch [dict get $free $row] {
+      lassign $stretch left right
+      if {$x >= $left && $x < $right} {
+        if {$x > $left} { lappend cut [list $left $x] }
+        if {$x + $buffer_width < $right} { lappend cut [list [expr {$x + $buffer_width}] $right] }
+      } else {
+        lappend cut $stretch
+      }
+    }
+    dict set free $row $cut
+    incr buffered
+  }
+  $net setDoNotTouch 1
+}
+puts "Stream crossings: [llength $crossings] wires kept straight, $buffered output buffers between the slice rows"
+
 write_stage 3_pins

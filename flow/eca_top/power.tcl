@@ -15,9 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAP PHASE
 # The slices' M6 supply pins fix where the straps of the top lie: the top's
-# own M6 straps continue them, and the M8 straps run right over them. Strap
-# offsets count from the core edge to the middle of the first strap.
-set slice [lindex [instances_of $slice_master] 0]
+# own M6 straps continue those of the south row, and the M8 straps run right
+# over the pins of both rows. The rows stand a whole M8 pitch apart, so one
+# M8 phase serves both. Strap offsets count from the core edge to the middle
+# of the first strap.
+set slice [lindex [lsort -command {apply {{a b} {
+  expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+}}} [instances_of $slice_master]] 0]
 set lowest Inf
 foreach mpin [[[$slice getMaster] findMTerm VDD] getMPins] {
   foreach box [$mpin getGeometry] {
@@ -37,7 +41,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}] -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $strap_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m6_pitch -offset $strap_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {fmod($strap_offset, $m8_pitch)}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

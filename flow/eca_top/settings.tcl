@@ -2,15 +2,21 @@ set sram_master  fakeram_256x64
 set slice_master eca_slice
 
 # FLOORPLAN
-set core_margin     1.08
-set site            asap7sc7p5t
-set signal_layers   M2-M7
-set clock_layers    M4-M7
-set column_width    40.0      ;# west column for dispatch, tracker, deferred queue, AHB
-set strip_height    14.04     ;# north and south strips for the stream port buffers
-set slice_channel   8.0       ;# between the slice columns
-set row_channel_min 6.0       ;# between the slice rows, at most 10 um
-set row_channel_max 10.0
+set core_margin        1.08
+set site               asap7sc7p5t
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set aspect_ratio       1.333     ;# die width over height
+set column_min_width   40.0      ;# west column for dispatch, tracker, deferred queue, AHB
+set south_strip_min    14.0      ;# south strip for the sector and old-chunk port buffers
+set north_strip_min    14.0      ;# north strip for the chunk and delta port buffers
+set column_channel_min 7.5       ;# between the slice columns
+set row_channel_min    6.0       ;# between the slice rows
+set slice_channel_max  10.0      ;# for either channel
+
+# Slice origins follow the tracks of the pin layers M4, M5 and M6. M7 costs
+# nothing in x and gives every slice the same phase of the NoC tracks.
+set slice_grid_layers {M4 M5 M6 M7}
 
 # NoC wiring owns every third M7 track over the whole block.
 set noc_layer       M7
@@ -34,6 +40,8 @@ set deferred_slots {
 
 # PINS
 set pin_spacing_tracks 2
+set cross_buffer BUFx4f_ASAP7_75t_L   ;# at a slice output whose wire crosses the other slice row
+set cross_reach  3.0                  ;# farthest that buffer stands from its pin, along x
 
 # POWER
 # M6 straps match the slice's supply pins, and the M8 straps lie over them.
@@ -42,7 +50,8 @@ set m5_width      0.12
 set m5_pitch      5.4
 set m6_width      0.288
 set m6_pitch      5.4
-set m8_width      1.0
+set m8_width      0.36
+set m8_pitch      1.08      ;# divides the slice row pitch and the slice strap pitch
 set m9_width      1.6
 set m9_pitch      10.8
 set stack_track_step  15      ;# one V6 and V7 stack every 15 M7 tracks
