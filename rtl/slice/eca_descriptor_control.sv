@@ -41,13 +41,22 @@ module eca_descriptor_control #(
   input  logic                                   token_slot,
   input  logic                                   flags_valid,           // CRC beat passes the merge stage
   input  logic [7:0]                             flags,
-  input  logic                                   chunk_done,            // CRC beat accepted on the chunk port
+  input  logic                                   chunk_done,            // CRC beat accepted on the chunk port, one cycle before
   output logic                                   pending_busy,
   output logic                                   done_busy
 );
 
   logic                                issue_slot;
-  logic                                accept;
+
+  logic                                ready_q;
+  logic                                held_valid;
+  logic [eca_pkg::TAG_BITS-1:0]        held_tag;
+  logic [7:0]                          held_mask;
+  logic [NUM_PARITY-1:0][7:0]          held_coefficient;
+  logic [eca_pkg::ENTRY_BITS-1:0]      held_entry;
+  logic [1:0]                          slot_valid_next;
+  logic [1:0]                          free_next;
+  logic                                ready_next;
 
   logic [1:0][eca_pkg::TAG_BITS-1:0]   slot_tag;
   logic [1:0][eca_pkg::ENTRY_BITS-1:0] slot_entry;
@@ -63,9 +72,54 @@ module eca_descriptor_control #(
   logic                                token_taken;
   logic                                token_taken_slot;
 
-  // ISSUE HANDSHAKE
-  assign iss_ready = ~slot_valid[issue_slot] & rst_n;
-  assign accept    = iss_valid & iss_ready;
+  // ISSUE INPUT REGISTER
+  // The fields are taken in every cycle in which ready is high, so iss_valid reaches only the
+  // valid flop. A held descriptor always finds its slot free and moves on in the next cycle.
+  // Stripe and fragment only matter to the conflict tracker in the top.
+  assign iss_ready = ready_q & rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= iss_valid & ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      held_tag   <= iss_desc[eca_pkg::DESC_TAG_LSB +: eca_pkg::TAG_BITS];
+      held_mask  <= iss_desc[eca_pkg::DESC_MASK_LSB +: 8];
+      held_entry <= iss_entry;
+      for (int j = 0; j < NUM_PARITY; j++) begin
+        held_coefficient[j] <= iss_desc[eca_pkg::DESC_COEF_LSB + 8*j +: 8];
+      end
+    end
+  end
+
+  // ISSUE READY
+  // Ready is registered without iss_valid, so a cycle with ready high counts as a descriptor
+  // taken. With one slot free, ready is therefore high at most every other cycle.
+  always_comb begin
+    slot_valid_next = slot_valid;
+    if (held_valid) begin
+      slot_valid_next[issue_slot] = 1'b1;
+    end
+    if (token_issue) begin
+      slot_valid_next[token_slot] = 1'b0;
+    end
+  end
+
+  assign free_next  = 2'(!slot_valid_next[0]) + 2'(!slot_valid_next[1]);
+  assign ready_next = (free_next == 2'd2) | ((free_next == 2'd1) & ~ready_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
 
   // SLOT CONTROL
   always_ff @(posedge clk) begin
@@ -77,7 +131,7 @@ module eca_descriptor_control #(
       slot_framing  <= 2'b00;
       slot_abandon  <= '0;
     end else begin
-      if (accept) begin
+      if (held_valid) begin
         issue_slot                <= ~issue_slot;
         slot_valid[issue_slot]    <= 1'b1;
         slot_old_done[issue_slot] <= 1'b0;
@@ -100,21 +154,18 @@ module eca_descriptor_control #(
   end
 
   // SLOT FIELDS
-  // Stripe and fragment only matter to the conflict tracker in the top.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      slot_tag[issue_slot]   <= iss_desc[eca_pkg::DESC_TAG_LSB +: eca_pkg::TAG_BITS];
-      slot_mask[issue_slot]  <= iss_desc[eca_pkg::DESC_MASK_LSB +: 8];
-      slot_entry[issue_slot] <= iss_entry;
-      for (int j = 0; j < NUM_PARITY; j++) begin
-        slot_coefficient[issue_slot][j] <= iss_desc[eca_pkg::DESC_COEF_LSB + 8*j +: 8];
-      end
+    if (held_valid) begin
+      slot_tag[issue_slot]         <= held_tag;
+      slot_mask[issue_slot]        <= held_mask;
+      slot_entry[issue_slot]       <= held_entry;
+      slot_coefficient[issue_slot] <= held_coefficient;
     end
   end
 
   // PENDING DONE
   // The released slot's fields are copied one cycle after the release, which keeps the late stall
-  // signal off their enables. A new descriptor can overwrite them one cycle later at the earliest.
+  // signal off their enables. A new descriptor can overwrite them two cycles later at the earliest.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_taken   <= 1'b0;
@@ -175,6 +226,8 @@ module eca_descriptor_control #(
         else $error("descriptor control: chunk done while the done port is busy");
       assert (!(token_issue && !slot_valid[token_slot]))
         else $error("descriptor control: release of an empty slot");
+      assert (!(held_valid && slot_valid[issue_slot]))
+        else $error("descriptor control: held descriptor finds its slot taken");
     end
   end
 

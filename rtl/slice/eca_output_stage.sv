@@ -1,4 +1,4 @@
-// Output stage: output register with a one-beat skid, the registered stall and the chunk and delta ports.
+// Output stage: output register, two-beat skid and the registered stall of the delta pipeline.
 module eca_output_stage #(
   parameter int NUM_PARITY = eca_pkg::NUM_PARITY
 ) (
@@ -19,7 +19,7 @@ module eca_output_stage #(
   output logic                      enable,       // every stage moves this cycle
   output logic                      advance,      // every stage moves next cycle
   input  logic                      done_busy,
-  output logic                      chunk_done,
+  output logic                      chunk_done,   // CRC beat accepted in the previous cycle
 
   // REWRITTEN CHUNK
   output logic                      chk_valid,
@@ -35,28 +35,88 @@ module eca_output_stage #(
   output logic [2:0]                pdl_sector
 );
 
-  // ENTRIES
-  // Two entries hold the output beat and the beat that advanced in the cycle before a stall.
-  logic [1:0][127:0]              entry_chunk;
-  logic [1:0][NUM_PARITY*128-1:0] entry_lanes;
-  logic [1:0]                     entry_crc;
-  logic [1:0]                     entry_present;
-  logic [1:0]                     entry_last;
-  logic [1:0][2:0]                entry_sector;
+  // OUTPUT REGISTER
+  logic                      out_valid;
+  logic                      chk_valid_q;
+  logic                      chk_last_q;
+  logic                      pdl_valid_q;
+  logic                      pdl_last_q;
+  logic [2:0]                pdl_sector_q;
+  logic [127:0]              out_chunk;
+  logic [NUM_PARITY*128-1:0] out_lanes;
 
-  logic       write_pointer;
-  logic       read_pointer;
-  logic [NUM_PARITY:0] data_pointer;   // copies of the read pointer, one per 128 output bits
-  logic [1:0] occupancy;
-  logic       enable_q;
+  // READY PORT REGISTERS
+  logic chk_ready_q;
+  logic pdl_ready_q;
+  logic chk_shown;
+  logic pdl_shown;
+  logic last_shown;
+  logic transferred;                  // the beat shown in the previous cycle left
 
-  logic       write;
-  logic [1:0] entry_clock;
-  logic [1:0] lanes_clock;
+  // SKID
+  logic [1:0][127:0]              skid_chunk;
+  logic [1:0][NUM_PARITY*128-1:0] skid_lanes;
+  logic [1:0]                     skid_crc;
+  logic [1:0]                     skid_present;
+  logic [1:0]                     skid_last;
+  logic [1:0][2:0]                skid_sector;
 
-  assign write = enable & beat_valid;
+  logic [1:0] skid_count;             // entries, before the last transfer is taken off
+  logic       skid_head;
+  logic       skid_tail;
+  logic       taken;
+  logic [1:0] held;
+  logic       head;
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
+  // NEXT OUTPUT BEAT
+  logic                      arriving;
+  logic                      from_skid;
+  logic                      have_next;
+  logic                      filled_empty;
+  logic                      next_crc;
+  logic                      next_present;
+  logic                      next_last;
+  logic [2:0]                next_sector;
+  logic [127:0]              next_chunk;
+  logic [NUM_PARITY*128-1:0] next_lanes;
+  logic                      done_pending;
+
+  logic refill;
+  logic enable_q;
+  logic flags_clock;
+  logic chunk_clock;
+  logic lanes_clock;
+
+  // READY PORT REGISTERS
+  // A transfer is known one cycle after it happened, from the readies and the valids shown then.
+  always_ff @(posedge clk) begin
+    chk_ready_q <= chk_ready;
+    pdl_ready_q <= pdl_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chk_shown  <= 1'b0;
+      pdl_shown  <= 1'b0;
+      last_shown <= 1'b0;
+    end else begin
+      chk_shown  <= chk_valid_q;
+      pdl_shown  <= pdl_valid_q;
+      last_shown <= chk_last_q;
+    end
+  end
+
+  assign transferred = chk_shown & chk_ready_q & (~pdl_shown | pdl_ready_q);
+  assign chunk_done  = transferred & last_shown;
+
+  // SKID ENTRIES
+  // Every arriving beat is written at the tail, also when it goes straight on to the output
+  // register, so the entry clocks do not wait for the ready inputs.
+  assign arriving = enable & beat_valid;
+
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic                      entry_clock;
+    logic                      entry_lanes_clock;
     logic [127:0]              chunk;
     logic [NUM_PARITY*128-1:0] lanes;
     logic                      crc;
@@ -66,19 +126,19 @@ module eca_output_stage #(
 
     eca_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((write & (write_pointer == 1'(i))) | ~rst_n),
+      .enable      ((arriving & (skid_tail == 1'(i))) | ~rst_n),
       .test_enable (scan_en),
-      .gated_clk   (entry_clock[i])
+      .gated_clk   (entry_clock)
     );
 
     eca_clock_gate u_lanes_gate (
       .clk         (clk),
-      .enable      ((write & beat_present & (write_pointer == 1'(i))) | ~rst_n),
+      .enable      ((arriving & beat_present & (skid_tail == 1'(i))) | ~rst_n),
       .test_enable (scan_en),
-      .gated_clk   (lanes_clock[i])
+      .gated_clk   (entry_lanes_clock)
     );
 
-    always_ff @(posedge entry_clock[i]) begin
+    always_ff @(posedge entry_clock) begin
       chunk   <= beat_chunk;
       crc     <= beat_crc;
       present <= beat_present & ~beat_crc;
@@ -86,103 +146,151 @@ module eca_output_stage #(
       sector  <= beat_sector;
     end
 
-    always_ff @(posedge lanes_clock[i]) begin
+    always_ff @(posedge entry_lanes_clock) begin
       lanes <= beat_lanes;
     end
 
-    assign entry_chunk[i]   = chunk;
-    assign entry_lanes[i]   = lanes;
-    assign entry_crc[i]     = crc;
-    assign entry_present[i] = present;
-    assign entry_last[i]    = last;
-    assign entry_sector[i]  = sector;
+    assign skid_chunk[i]   = chunk;
+    assign skid_lanes[i]   = lanes;
+    assign skid_crc[i]     = crc;
+    assign skid_present[i] = present;
+    assign skid_last[i]    = last;
+    assign skid_sector[i]  = sector;
   end
 
-  // HEAD FLAGS
-  // The flags of the output beat are registers of their own, so the ports and the stall see
-  // no entry multiplexer.
-  logic       head_valid;
-  logic       head_crc;
-  logic       head_present;
-  logic       head_last;
-  logic [2:0] head_sector;
+  // SKID BOOKKEEPING
+  // The count and head are written without the transfer of their own cycle. The transfer is
+  // taken off one cycle later, when the ready port registers show it.
+  assign taken = transferred & (skid_count != 2'd0);
+  assign held  = skid_count - {1'b0, taken};
+  assign head  = skid_head ^ taken;
 
-  logic       consume;
-  logic [1:0] filled;
-  logic [1:0] occupancy_next;
-  logic       read_pointer_next;
-  logic       head_written;
-
-  assign consume           = chk_valid & chk_ready & (~head_present | pdl_ready);
-  assign chunk_done        = consume & head_crc;
-  assign filled            = occupancy + {1'b0, write};
-  assign occupancy_next    = filled - {1'b0, consume};
-  assign read_pointer_next = read_pointer ^ consume;
-  assign head_written      = write & (write_pointer == read_pointer_next);
+  assign from_skid    = (held != 2'd0);
+  assign have_next    = from_skid | arriving;
+  assign filled_empty = ~out_valid & have_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
+      skid_count <= 2'd0;
+      skid_head  <= 1'b0;
+      skid_tail  <= 1'b0;
     end else begin
-      head_valid <= (occupancy_next != 2'd0);
+      skid_count <= held + {1'b0, arriving} - {1'b0, filled_empty};
+      skid_head  <= head ^ filled_empty;
+      skid_tail  <= skid_tail ^ arriving;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_written) begin
-      head_crc     <= beat_crc;
-      head_present <= beat_present & ~beat_crc;
-      head_last    <= beat_last;
-      head_sector  <= beat_sector;
+  // NEXT OUTPUT BEAT
+  assign next_crc     = from_skid ? skid_crc[head] : beat_crc;
+  assign next_present = from_skid ? skid_present[head] : (beat_present & ~beat_crc);
+  assign next_last    = from_skid ? skid_last[head] : beat_last;
+  assign next_sector  = from_skid ? skid_sector[head] : beat_sector;
+  assign next_chunk   = from_skid ? skid_chunk[head] : beat_chunk;
+  assign next_lanes   = from_skid ? skid_lanes[head] : beat_lanes;
+
+  // OUTPUT REGISTER
+  // Only the output register follows the ready inputs in their own cycle, through the
+  // enables of its clock gates and the chunk valid flop. A paired beat leaves only when
+  // both streams accept it.
+  assign refill = ~out_valid | (chk_valid_q & chk_ready & (~pdl_valid_q | pdl_ready));
+
+  eca_clock_gate u_flags_gate (
+    .clk         (clk),
+    .enable      (refill | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flags_clock)
+  );
+
+  eca_clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      ((refill & have_next) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clock)
+  );
+
+  eca_clock_gate u_lanes_gate (
+    .clk         (clk),
+    .enable      ((refill & have_next & next_present) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lanes_clock)
+  );
+
+  always_ff @(posedge flags_clock) begin
+    if (!rst_n) begin
+      out_valid    <= 1'b0;
+      chk_last_q   <= 1'b0;
+      pdl_valid_q  <= 1'b0;
+      pdl_last_q   <= 1'b0;
+      pdl_sector_q <= 3'd0;
     end else begin
-      head_crc     <= entry_crc[read_pointer_next];
-      head_present <= entry_present[read_pointer_next];
-      head_last    <= entry_last[read_pointer_next];
-      head_sector  <= entry_sector[read_pointer_next];
+      out_valid    <= have_next;
+      chk_last_q   <= have_next & next_crc;
+      pdl_valid_q  <= have_next & next_present;
+      pdl_last_q   <= have_next & next_present & next_last;
+      pdl_sector_q <= next_sector & {3{have_next & next_present}};
+    end
+  end
+
+  always_ff @(posedge chunk_clock) begin
+    out_chunk <= next_chunk;
+  end
+
+  always_ff @(posedge lanes_clock) begin
+    out_lanes <= next_lanes;
+  end
+
+  // CHUNK VALID
+  // The CRC beat of a chunk waits while the previous chunk's done is unaccepted. The done port
+  // is judged on its registered state, so the beat shows one cycle after the done leaves.
+  assign done_pending = done_busy | chunk_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chk_valid_q <= 1'b0;
+    end else if (refill) begin
+      chk_valid_q <= have_next & ~(next_crc & done_pending);
+    end else begin
+      chk_valid_q <= out_valid & ~(chk_last_q & done_pending);
     end
   end
 
   // PORTS
-  // A paired beat leaves only when both streams accept it. The CRC beat of a chunk waits
-  // while the previous chunk's done is unaccepted.
-  assign chk_valid  = head_valid & ~(head_crc & done_busy) & rst_n;
-  assign chk_last   = head_valid & head_crc;
-  assign pdl_valid  = head_valid & head_present & rst_n;
-  assign pdl_last   = head_valid & head_present & head_last;
-  assign pdl_sector = head_sector & {3{head_valid & head_present}};
-
-  assign chk_data = entry_chunk[data_pointer[NUM_PARITY]];
-
-  for (genvar j = 0; j < NUM_PARITY; j++) begin : g_lane
-    assign pdl_data[128*j +: 128] = data_pointer[j] ? entry_lanes[1][128*j +: 128] : entry_lanes[0][128*j +: 128];
-  end
+  assign chk_valid  = chk_valid_q & rst_n;
+  assign chk_last   = chk_last_q;
+  assign chk_data   = out_chunk;
+  assign pdl_valid  = pdl_valid_q & rst_n;
+  assign pdl_last   = pdl_last_q;
+  assign pdl_sector = pdl_sector_q;
+  assign pdl_data   = out_lanes;
 
   // REGISTERED STALL
-  // The stages behind move in a cycle only if the entries cannot overflow whatever the ports do.
-  assign advance = (filled <= 2'd1) | consume;
+  // The stall sees a ready that falls in cycle t only in cycle t+1, and the enable of cycle
+  // t+1 was registered in cycle t. The stages therefore move twice after the last beat that
+  // may not leave, and the output register and two skid entries take exactly those three
+  // beats. The stall is raised when the beats held and the one arriving fill three places.
+  assign advance = ~(out_valid & ((held == 2'd2) | ((held == 2'd1) & arriving)));
   assign enable  = enable_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer  <= 1'b0;
-      data_pointer  <= '0;
-      write_pointer <= 1'b0;
-      occupancy     <= 2'd0;
-      enable_q      <= 1'b1;
+      enable_q <= 1'b1;
     end else begin
-      enable_q      <= advance;
-      occupancy     <= occupancy_next;
-      read_pointer  <= read_pointer_next;
-      data_pointer  <= {(NUM_PARITY+1){read_pointer_next}};
-      write_pointer <= write_pointer ^ write;
+      enable_q <= advance;
     end
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(write && occupancy == 2'd2))
-        else $error("output stage: write into full entries");
+      assert (!(arriving && held == 2'd2))
+        else $error("output stage: beat arrives at a full skid");
+      assert (skid_count <= 2'd2)
+        else $error("output stage: skid count out of range");
+      assert (!(chk_shown && !transferred && !chk_valid_q))
+        else $error("output stage: chunk valid dropped without a transfer");
+      assert (!(pdl_shown && !transferred && !pdl_valid_q))
+        else $error("output stage: delta valid dropped without a transfer");
     end
   end
 
