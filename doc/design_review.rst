@@ -158,3 +158,13 @@ are named by their ``+test=`` argument in ``designs/eca_top.json``.
      - Bench assertions on the tracker's order. The model has not been
        extended to this stage.
      - Run ``conflicts`` (two ports, one key, one cycle)
+   * - R3-1
+     - Review of the change to a registered stall. The stall sees a falling
+       ready one cycle late, and the read address runs one cycle ahead of
+       the stall, so two beats advance after the ready falls. A one-beat skid
+       loses the second beat.
+     - Serious
+     - The output skid holds two beats (650 flops more than one). One entry
+       with a more cautious stall halved the rate (385.5 cycles a chunk).
+     - Run ``backpressure`` (one-cycle drops at each offset around every
+       sector boundary, long stalls)

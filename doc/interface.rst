@@ -256,16 +256,18 @@ sees only through the top's ports.
      - Meaning
    * - ``iss_valid``, ``iss_ready``
      - in, out
-     - Issued descriptor. ``iss_ready`` is high while the slice has a free
-       descriptor slot. It holds two, one being output and one whose old
-       chunk is filling.
+     - Issued descriptor. ``iss_ready`` is a register, high while the slice
+       can take a descriptor into its input register. The slice holds two
+       descriptors, one being output and one whose old chunk is filling.
    * - ``iss_desc``, ``iss_entry``
      - in
-     - Descriptor and its tracker entry
+     - Tag (bits 15:0), sector mask (23:16) and coefficients (coefficient
+       ``j`` at ``24+8*j``) of the descriptor, and its tracker entry. The key
+       stays in the top, because a slice never reads it.
    * - ``done_valid``, ``done_ready``
      - out, in
-     - Chunk done, raised once the CRC beat has been accepted on ``chk_``.
-       While a done waits, the next chunk's CRC beat is held back.
+     - Chunk done, raised two cycles after the CRC beat has been accepted on
+       ``chk_``. While a done waits, the next chunk's CRC beat is held back.
    * - ``done_entry``, ``done_tag``, ``done_status``
      - out
      - Tracker entry, tag and DONE status of that chunk

@@ -108,12 +108,15 @@ its CRC verdict.
 Backpressure
 ~~~~~~~~~~~~
 
-``chk_ready`` and ``pdl_ready`` are registered. The registered stall holds every
-stage from the SRAM output register to the output register by its enable, and
-a one-beat skid at the output takes the beat that advanced in the cycle before
-the stall. A stalled read repeats its address, because the SRAM model's output
-is unknown after a cycle without a read. This keeps the output buffering to
-one beat of 650 bits instead of a skid of pipeline depth (DR-8).
+``chk_ready`` and ``pdl_ready`` are registered at the port. The registered stall
+holds every stage from the SRAM output register to the output register by its
+enable. The read address runs one cycle ahead of the stall, so two beats
+advance after a ready falls, and a two-beat skid at the output takes them. A
+stalled read repeats its address, because the SRAM model's output is unknown
+after a cycle without a read. The output buffering is the output register and
+two skid beats of 650 bits, instead of a skid of pipeline depth (DR-8). A
+one-beat skid would have to assume a stall for two edges, which ran at 385.5
+cycles a chunk.
 
 Top
 ---

@@ -29,6 +29,17 @@ package eca_pkg;
   localparam int DESC_COEF_LSB   = 80;   // coefficient j at DESC_COEF_LSB + 8*j
   localparam int KEY_BITS        = 56;   // stripe and fragment, descriptor bits 71:16
 
+  // ISSUED DESCRIPTOR
+  // A slice never reads the key, so iss_ carries tag, mask and coefficients.
+  localparam int ISS_BITS     = 56;
+  localparam int ISS_TAG_LSB  = 0;
+  localparam int ISS_MASK_LSB = 16;
+  localparam int ISS_COEF_LSB = 24;    // coefficient j at ISS_COEF_LSB + 8*j
+
+  function automatic logic [ISS_BITS-1:0] issue_fields(input logic [DESC_BITS-1:0] desc);
+    return {desc[DESC_COEF_LSB +: 32], desc[DESC_MASK_LSB +: 8], desc[DESC_TAG_LSB +: TAG_BITS]};
+  endfunction
+
   // COMPLETION KINDS
   localparam logic CPL_ISSUED = 1'b0;
   localparam logic CPL_DONE   = 1'b1;

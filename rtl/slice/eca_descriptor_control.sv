@@ -8,7 +8,7 @@ module eca_descriptor_control #(
   // ISSUED DESCRIPTOR
   input  logic                                   iss_valid,
   output logic                                   iss_ready,
-  input  logic [eca_pkg::DESC_BITS-1:0]          iss_desc,
+  input  logic [eca_pkg::ISS_BITS-1:0]           iss_desc,
   input  logic [eca_pkg::ENTRY_BITS-1:0]         iss_entry,
 
   // CHUNK DONE
@@ -88,11 +88,11 @@ module eca_descriptor_control #(
 
   always_ff @(posedge clk) begin
     if (ready_q) begin
-      held_tag   <= iss_desc[eca_pkg::DESC_TAG_LSB +: eca_pkg::TAG_BITS];
-      held_mask  <= iss_desc[eca_pkg::DESC_MASK_LSB +: 8];
+      held_tag   <= iss_desc[eca_pkg::ISS_TAG_LSB +: eca_pkg::TAG_BITS];
+      held_mask  <= iss_desc[eca_pkg::ISS_MASK_LSB +: 8];
       held_entry <= iss_entry;
       for (int j = 0; j < NUM_PARITY; j++) begin
-        held_coefficient[j] <= iss_desc[eca_pkg::DESC_COEF_LSB + 8*j +: 8];
+        held_coefficient[j] <= iss_desc[eca_pkg::ISS_COEF_LSB + 8*j +: 8];
       end
     end
   end

@@ -16,7 +16,7 @@ module eca_slice
   // ISSUED DESCRIPTOR
   input  logic                      iss_valid,
   output logic                      iss_ready,
-  input  logic [DESC_BITS-1:0]      iss_desc,
+  input  logic [ISS_BITS-1:0]       iss_desc,
   input  logic [ENTRY_BITS-1:0]     iss_entry,
 
   // CHUNK DONE

@@ -8,14 +8,14 @@ module eca_issue_port
 
   // FROM THE ISSUE QUEUE
   input  logic                  send_valid,
-  input  logic [DESC_BITS-1:0]  send_desc,
+  input  logic [ISS_BITS-1:0]   send_desc,
   input  logic [ENTRY_BITS-1:0] send_entry,
   output logic                  send_credit,
 
   // TO THE SLICE
   output logic                  iss_valid,
   input  logic                  iss_ready,
-  output logic [DESC_BITS-1:0]  iss_desc,
+  output logic [ISS_BITS-1:0]   iss_desc,
   output logic [ENTRY_BITS-1:0] iss_entry
 );
 

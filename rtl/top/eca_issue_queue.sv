@@ -8,10 +8,10 @@ module eca_issue_queue
 
   // PUSHES, A RELEASE AHEAD OF A MISS
   input  logic                  push_release,
-  input  logic [DESC_BITS-1:0]  release_desc,
+  input  logic [ISS_BITS-1:0]   release_desc,
   input  logic [ENTRY_BITS-1:0] release_entry,
   input  logic                  push_miss,
-  input  logic [DESC_BITS-1:0]  miss_desc,
+  input  logic [ISS_BITS-1:0]   miss_desc,
   input  logic [ENTRY_BITS-1:0] miss_entry,
   output logic                  room,
   output logic                  room_two,
@@ -23,13 +23,13 @@ module eca_issue_queue
 
   // TOWARD THE SLICE
   output logic                  send_valid,
-  output logic [DESC_BITS-1:0]  send_desc,
+  output logic [ISS_BITS-1:0]   send_desc,
   output logic [ENTRY_BITS-1:0] send_entry,
   input  logic                  send_credit
 );
 
   localparam int DEPTH = 4;
-  localparam int WORD_BITS = DESC_BITS + ENTRY_BITS;
+  localparam int WORD_BITS = ISS_BITS + ENTRY_BITS;
 
   logic                 reset;
   logic [WORD_BITS-1:0] entry [DEPTH];
@@ -116,15 +116,15 @@ module eca_issue_queue
 
   // ISSUED COMPLETION
   assign issued_pending = issued_pointer != write_pointer;
-  assign issued_tag = entry[issued_pointer[1:0]][DESC_TAG_LSB +: TAG_BITS];
+  assign issued_tag = entry[issued_pointer[1:0]][ISS_TAG_LSB +: TAG_BITS];
 
   // SEND TOWARD THE SLICE
   // One credit stands for the slice-side register, and returns once the slice has taken its descriptor.
   // The entries form the west end of the long path to the slice, and the send has no register of its own.
   assign send_valid = credit && send_pointer != write_pointer;
   assign send_word = entry[send_pointer[1:0]];
-  assign send_desc = send_word[DESC_BITS-1:0];
-  assign send_entry = send_word[DESC_BITS +: ENTRY_BITS];
+  assign send_desc = send_word[ISS_BITS-1:0];
+  assign send_entry = send_word[ISS_BITS +: ENTRY_BITS];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -91,6 +91,8 @@ module eca_top
   logic                                defer_blocked;
   logic                                head_valid;
   logic [DESC_BITS-1:0]                head_desc;
+  logic [ISS_BITS-1:0]                 head_issue;
+  logic [ISS_BITS-1:0]                 lookup_issue;
   logic [1:0]                          head_slice;
   logic [ENTRY_BITS-1:0]               head_entry;
   logic                                release_head;
@@ -101,12 +103,12 @@ module eca_top
   logic [TAG_BITS-1:0]                 issued_tag [NUM_SLICES];
   logic [NUM_SLICES-1:0]               issued_taken;
   logic [NUM_SLICES-1:0]               send_valid;
-  logic [DESC_BITS-1:0]                send_desc [NUM_SLICES];
+  logic [ISS_BITS-1:0]                 send_desc [NUM_SLICES];
   logic [ENTRY_BITS-1:0]               send_entry [NUM_SLICES];
   logic [NUM_SLICES-1:0]               send_credit;
   logic [NUM_SLICES-1:0]               iss_valid;
   logic [NUM_SLICES-1:0]               iss_ready;
-  logic [DESC_BITS-1:0]                iss_desc [NUM_SLICES];
+  logic [ISS_BITS-1:0]                 iss_desc [NUM_SLICES];
   logic [ENTRY_BITS-1:0]               iss_entry [NUM_SLICES];
   logic [NUM_SLICES-1:0]               done_valid;
   logic [NUM_SLICES-1:0]               done_ready;
@@ -194,6 +196,8 @@ module eca_top
 
   // LOOKUP OUTCOME
   assign defer_push = looked_up && lookup_hit;
+  assign lookup_issue = issue_fields(lookup_desc);
+  assign head_issue = issue_fields(head_desc);
 
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
@@ -227,10 +231,10 @@ module eca_top
     .reset_n_sync   (core_reset_n),
     .scan_en        (scan_en),
     .push_release   (push_release[0]),
-    .release_desc   (head_desc),
+    .release_desc   (head_issue),
     .release_entry  (head_entry),
     .push_miss      (push_miss[0]),
-    .miss_desc      (lookup_desc),
+    .miss_desc      (lookup_issue),
     .miss_entry     (alloc_entry),
     .room           (issue_room[0]),
     .room_two       (issue_room_two[0]),
@@ -301,10 +305,10 @@ module eca_top
     .reset_n_sync   (core_reset_n),
     .scan_en        (scan_en),
     .push_release   (push_release[1]),
-    .release_desc   (head_desc),
+    .release_desc   (head_issue),
     .release_entry  (head_entry),
     .push_miss      (push_miss[1]),
-    .miss_desc      (lookup_desc),
+    .miss_desc      (lookup_issue),
     .miss_entry     (alloc_entry),
     .room           (issue_room[1]),
     .room_two       (issue_room_two[1]),
@@ -375,10 +379,10 @@ module eca_top
     .reset_n_sync   (core_reset_n),
     .scan_en        (scan_en),
     .push_release   (push_release[2]),
-    .release_desc   (head_desc),
+    .release_desc   (head_issue),
     .release_entry  (head_entry),
     .push_miss      (push_miss[2]),
-    .miss_desc      (lookup_desc),
+    .miss_desc      (lookup_issue),
     .miss_entry     (alloc_entry),
     .room           (issue_room[2]),
     .room_two       (issue_room_two[2]),
@@ -449,10 +453,10 @@ module eca_top
     .reset_n_sync   (core_reset_n),
     .scan_en        (scan_en),
     .push_release   (push_release[3]),
-    .release_desc   (head_desc),
+    .release_desc   (head_issue),
     .release_entry  (head_entry),
     .push_miss      (push_miss[3]),
-    .miss_desc      (lookup_desc),
+    .miss_desc      (lookup_issue),
     .miss_entry     (alloc_entry),
     .room           (issue_room[3]),
     .room_two       (issue_room_two[3]),
