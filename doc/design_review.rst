@@ -159,7 +159,8 @@ are named by their ``+test=`` argument in ``designs/eca_top.json``.
        extended to this stage.
      - Run ``conflicts`` (two ports, one key, one cycle)
    * - R3-1
-     - Review of the change to a registered stall. The stall sees a falling
+     - Found while registering the stall, and not yet reviewed by anyone
+       outside the design. The stall sees a falling
        ready one cycle late, and the read address runs one cycle ahead of
        the stall, so two beats advance after the ready falls. A one-beat skid
        loses the second beat.
