@@ -42,3 +42,31 @@ check-withdrawn:
 checks:
 	scripts/check_withdrawn.sh tests/cases/withdrawn_sram.v; test $$? -eq 1
 	scripts/cell_counts.tcl tests/cases/slvt_heavy.v 28; test $$? -eq 1
+
+# SIGN-OFF RUNS
+# Each run of the sign-off command empties its own folder, so every one here
+# has a folder of its own.
+CI_DIR := build/ci
+
+.PHONY: bench early-slice early-top
+
+bench:
+	$(SIGNOFF) run signoff/eca_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
+
+early-slice: $(PNR_DIR)/eca_slice/9_check_placed.odb
+	$(SIGNOFF) run signoff/eca_slice.toml --early $(PNR_DIR)/eca_slice/8_place.def --out $(CI_DIR)/early_slice
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/eca_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_top
+
+# CONTINUOUS INTEGRATION
+# The bench and mutants run beside the flow; both must pass.
+ci:
+	mkdir -p $(CI_DIR)
+	$(MAKE) bench >$(CI_DIR)/bench.log 2>&1 & bench_pid=$$!; \
+	$(MAKE) checks platform synth-slice place-slice check-placed-refuses check-floorplan check-floorplan-refuses \
+	  equiv-slice equiv-refuses early-slice synth-top early-top check-withdrawn; flow_status=$$?; \
+	wait $$bench_pid; bench_status=$$?; \
+	tail -40 $(CI_DIR)/bench.log; \
+	echo "flow $$flow_status, bench $$bench_status"; \
+	test $$flow_status -eq 0 -a $$bench_status -eq 0

@@ -33,9 +33,45 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "eca_tb",
+    "files": [
+      "rtl/top/eca_ahb_slave.sv",
+      "rtl/top/eca_completion_queue.sv",
+      "rtl/top/eca_core_regs.sv",
+      "rtl/top/eca_defer_queue.sv",
+      "rtl/top/eca_dispatch.sv",
+      "rtl/top/eca_done_port.sv",
+      "rtl/top/eca_issue_port.sv",
+      "rtl/top/eca_issue_queue.sv",
+      "rtl/top/eca_tracker.sv",
+      "rtl/top/eca_tracker_entry.sv",
+      "rtl/top/eca_top.sv",
+      "tb/eca_ref_pkg.sv",
+      "tb/eca_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=masks",
+      "+test=errors",
+      "+test=conflicts",
+      "+test=limits",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_both",
+      "+test=start +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=random +seed=5"
+    ]
+  },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "tb/eca_ref_pkg.sv",
   "macros": [
     "fakeram_256x64"
   ],

@@ -49,11 +49,36 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "eca_tb",
+    "files": [
+      "tb/eca_ref_pkg.sv",
+      "tb/eca_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=masks",
+      "+test=errors",
+      "+test=conflicts",
+      "+test=limits",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_both",
+      "+test=start +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=random +seed=5"
+    ]
+  },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "tb/eca_ref_pkg.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "eca_slice"
   ],
   "platform": "asap7",
   "flow": null,
