@@ -2,6 +2,9 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# The top is synthesized against the placed slice's timing view.
+SLICE_LIB ?= $(or $(PNR_DIR),build/pnr)/eca_slice/eca_slice.lib
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/eqcheck.mk

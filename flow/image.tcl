@@ -13,4 +13,7 @@ gui::set_display_controls "Layers/*" visible false
 foreach layer {M5 M6 M7 M8 M9} {
   gui::set_display_controls "Layers/$layer" visible true
 }
-save_image -resolution 0.1 $results/$stage.png
+# Small pictures for the run records take a coarser resolution.
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$results/$stage.png"}]
+save_image -resolution $resolution $image

@@ -1,0 +1,59 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS, 0.63 V, 100 C in
+the functional mode with 5% derates and 30 ps of setup uncertainty. Hold is
+at the slow corner before the clock tree, so it says little until the tree
+is built. Placement figures use placement parasitics, and no row here has
+been routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - place-1
+     - dc573c3
+     - ``eca_slice``
+     - placed and checked
+     - +64.3
+     - 0
+     - -9.4
+     - 0.099 (placement)
+     - not routed
+     - 21,013
+     - 61.1% placed, 52.7% at the floorplan
+   * - place-1
+     - dc573c3
+     - ``eca_top``
+     - placed and checked
+     - +43.9
+     - 0
+     - -6.6
+     - 0.099 (placement), none at global route
+     - not routed
+     - 18,878 and 4 slices
+     - 19.7% of the top's own rows
+
+place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
+synth-slice place-slice slice-views synth-top place-top`` with the working
+tree at dc573c3, where only the Makefile's default for the slice's timing
+view and the routing rules of the slice were uncommitted. Both levels passed
+the placed-design check (no unconstrained endpoint, no unmatched query, legal
+macros, supplies connected). The development runs before it are in
+``2026-12-25-placement-timing.rst``.
+
+.. image:: eca_slice_placed.png
+   :width: 45%
+
+.. image:: eca_top_placed.png
+   :width: 50%
