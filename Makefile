@@ -8,6 +8,7 @@ SLICE_LIB ?= $(or $(PNR_DIR),build/pnr)/eca_slice/eca_slice.lib
 include tools/tools.mk
 include tools/pnr.mk
 include tools/eqcheck.mk
+include tools/sims.mk
 include model/model.mk
 include flow/layout.mk
 

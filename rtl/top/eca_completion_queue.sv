@@ -91,9 +91,17 @@ module eca_completion_queue
     end
   end
 
+  // The kind is control, so it is reset and never unknown on the port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cpl_kind <= CPL_ISSUED;
+    end else if (load) begin
+      cpl_kind <= issued_pending ? CPL_ISSUED : CPL_DONE;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      cpl_kind <= issued_pending ? CPL_ISSUED : CPL_DONE;
       cpl_tag <= issued_pending ? issued_tag : held_tag;
       cpl_status <= issued_pending ? '0 : held_status;
     end
