@@ -85,3 +85,62 @@ check-placed-refuses: $(SLICE_PLACED_ODB) $(PNR_COMMON) flow/check_placed.tcl \
 	$(call refuse_check,overlap,$(SLICE_SDC),^FAIL macro: .* overlaps )
 	$(call refuse_check,unpowered,$(SLICE_SDC),^FAIL supply: .*/VDD is not connected)
 	$(call refuse_check,floating,$(SLICE_SDC),^FAIL supply: VDD has unconnected parts)
+
+# ROUTING OF THE SLICE
+# The slice goes on from its checked placement through the clock tree and
+# routing to its final database, each stage from the one before it.
+SLICE_DIR := $(PNR_DIR)/eca_slice
+SLICE_ROUTE_STAGES := 10_cts 11_global_route 12_detail_route 13_fill 14_final
+
+$(foreach stage,$(SLICE_ROUTE_STAGES),$(SLICE_DIR)/$(stage).odb): $(SLICE_DIR)/%.odb: \
+    $(PNR_COMMON) flow/corners.tcl flow/eca_slice/settings.tcl | $(PLATFORM_DIR)/config.mk
+	$(call pnr_env,eca_slice,$(SLICE_NETLIST),$(SLICE_SDC)) \
+	  $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(@D)/$*.log \
+	  $(call pnr_script,eca_slice,$*) >/dev/null 2>&1 || { tail -30 $(@D)/$*.log; rm -f $@; exit 1; }
+
+define slice_route_order
+$(foreach stage,$(SLICE_ROUTE_STAGES),
+$(SLICE_DIR)/$(stage).odb: $(call pnr_script,eca_slice,$(stage)))
+
+$(foreach pair,$(join $(SLICE_ROUTE_STAGES),$(addprefix :,$(lastword $(PNR_STAGES)) $(filter-out $(lastword $(SLICE_ROUTE_STAGES)),$(SLICE_ROUTE_STAGES)))),
+$(SLICE_DIR)/$(firstword $(subst :, ,$(pair))).odb: $(SLICE_DIR)/$(lastword $(subst :, ,$(pair))).odb)
+endef
+$(eval $(slice_route_order))
+
+# GDS
+# KLayout streams the final DEF with the cells' layouts. The SRAM has no
+# layout in the kit and stays a black box.
+PYTHON_EXE ?= python3
+SLICE_GDS := $(SLICE_DIR)/eca_slice.gds
+GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+
+$(SLICE_GDS): $(SLICE_DIR)/14_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(SLICE_DIR)/14_final.def --top eca_slice \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	  --allow-empty 'fakeram_.*' --out $@ >$(SLICE_DIR)/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/gds.log; exit 1; }
+
+# ROUTED SLICE VIEWS
+# One session for each view, so that each timing view holds its own corner.
+SLICE_VIEW_DIR := $(SLICE_DIR)/views
+SLICE_ROUTED_VIEWS := $(addprefix $(SLICE_VIEW_DIR)/eca_slice,.lef _SS.lib _TT.lib _FF.lib)
+
+define slice_view
+	@mkdir -p $(@D)
+	$(call pnr_env,eca_slice,$(SLICE_NETLIST),$(SLICE_SDC)) PORT_DRIVERS=0 VIEW=$(1) \
+	  $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(@D)/$(1).log flow/views.tcl >/dev/null 2>&1 \
+	  || { tail -30 $(@D)/$(1).log; rm -f $@; exit 1; }
+endef
+
+$(SLICE_VIEW_DIR)/eca_slice.lef: $(SLICE_DIR)/14_final.odb $(PNR_COMMON) flow/views.tcl
+	$(call slice_view,LEF)
+
+$(SLICE_VIEW_DIR)/eca_slice_%.lib: $(SLICE_DIR)/14_final.odb $(PNR_COMMON) flow/views.tcl
+	$(call slice_view,$*)
+
+.PHONY: route-slice gds-slice views-slice
+route-slice: $(SLICE_DIR)/14_final.odb
+gds-slice: $(SLICE_GDS)
+views-slice: $(SLICE_ROUTED_VIEWS)
