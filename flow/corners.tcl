@@ -1,18 +1,25 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# From the clock tree on, every stage times setup at SS and hold at FF in
-# one session. The SRAM has a typical view only, read at both corners.
+# From the clock tree on, every stage times both modes at SS and FF in one
+# session: setup at SS and hold at both corners, since the skew of the tree
+# is largest at SS. The SRAM has a typical view only, read at both corners.
+set modes {func shift}
 set hold_margin 10          ;# ps, for the top's flat timing and extraction
 set sram_clock_pin clk
 
 proc read_corners_stage {stage} {
-  define_corners slow fast
-  foreach corner {slow fast} libs [list $::slow_libs $::fast_libs] {
-    foreach lib [concat $libs $::macro_libs] {
-      read_liberty -corner $corner $lib
-    }
+  foreach lib [concat $::slow_libs $::fast_libs $::macro_libs] {
+    read_liberty $lib
   }
   read_db $::results/$stage.odb
+  foreach mode $::modes {
+    set_mode $mode
+  }
+  foreach mode $::modes {
+    define_scene ${mode}_slow -mode $mode -liberty [concat $::slow_libs $::macro_libs]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $::fast_libs $::macro_libs]
+  }
+  set_mode [lindex $::modes 0]
   set_dont_use $::dont_use_cells
   source $::wire_rc_tcl
   # M5 in place of the platform's average clock wire, which is far more
@@ -21,30 +28,39 @@ proc read_corners_stage {stage} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
-# Both test controls are left free, so that hold repair also sees the shift
-# paths. Once the tree is built, the port budgets count from the registers'
-# mean clock arrival, so the constraints are read after the parasitics.
+# Both test controls are left free, so that the functional mode also times
+# the shift paths. The shift mode adds the reset's hold check, which the
+# functional mode leaves out. Once the tree is built, the port budgets count
+# from the registers' mean clock arrival, so the constraints are read after
+# the parasitics.
 proc read_constraints {} {
   set ::env(FREE_TEST_CONTROLS) 1
-  read_sdc $::env(SDC_FILE)
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+  foreach mode $::modes {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $::env(SDC_FILE)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
   }
+  set_mode [lindex $::modes 0]
 }
 
 # STAGE REPORT
 proc report_stage {stage} {
   puts "Stage $stage"
-  report_checks -path_delay max -corner slow -format end -digits 1
-  report_checks -path_delay min -corner fast -format end -digits 1
+  report_checks -path_delay max -scenes func_slow -format end -digits 1
+  foreach scene {func_fast shift_fast shift_slow} {
+    report_checks -path_delay min -scenes $scene -format end -digits 1
+  }
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    report_clock_skew -setup -corner slow -digits 1
-    report_clock_skew -hold -corner fast -digits 1
-    report_clock_latency -corner slow -digits 1
+    report_clock_skew -setup -scenes func_slow -digits 1
+    report_clock_skew -hold -scenes func_fast -digits 1
+    report_clock_latency -scenes func_slow -digits 1
   }
 
   set cells 0
@@ -66,14 +82,12 @@ proc report_stage {stage} {
 }
 
 # EXTRACTION
-# The kit has one set of extraction rules, read at both corners.
+# The kit has one set of extraction rules, which serves every scene.
 proc read_extracted_parasitics {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
 }
 
 # Markers in a report of the router's checker.

@@ -6,6 +6,13 @@ read_constraints
 
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# Every port that switches must meet a buffer rather than logic. Placement
+# leaves the ports bare, so the buffers go in here, ahead of the tree and
+# of the repairs that size them.
+buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own,
 # balanced apart from the registers that feed and read them. Their clock
@@ -94,8 +101,8 @@ foreach inst $srams {
       set nearest_gap $gap
     }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clkbuf_$index]
-  set net [odb::dbNet_create $block sram_clk_$index]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   set feed [input_net $nearest]
   set parent [driver_of $feed]

@@ -18,5 +18,5 @@ puts "Antenna violations: [check_antennas -report_file $results/14_final_antenna
 read_extracted_parasitics $results/14_final.spef
 read_constraints
 report_stage 14_final
-report_checks -path_delay max -corner slow -digits 1 -fields {slew cap} > $results/14_final_setup.rpt
-report_checks -path_delay min -corner fast -digits 1 -fields {slew cap} > $results/14_final_hold.rpt
+report_checks -path_delay max -scenes func_slow -digits 1 -fields {slew cap} > $results/14_final_setup.rpt
+report_checks -path_delay min -scenes {func_fast shift_fast} -digits 1 -fields {slew cap} > $results/14_final_hold.rpt

@@ -19,9 +19,10 @@ if {$view eq "LEF"} {
 
   # TIMING VIEW
   # The kit has one set of extraction rules, so the final stage's parasitics
-  # serve every corner. The views serve both modes of the top, so both test
-  # controls stay free. The constraints come without port drivers
-  # (PORT_DRIVERS=0), which would else be counted into every arc.
+  # serve every corner. Both test controls stay free, so that the views also
+  # hold the scan paths for the top's shift mode. The constraints come
+  # without port drivers (PORT_DRIVERS=0), which would else be counted into
+  # every arc.
   read_spef $results/$stage.spef
 
   set ::clock_tree_built 1
