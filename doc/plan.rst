@@ -193,9 +193,16 @@ Slice
 
 * Macro area: one ``fakeram_256x64`` is 16.72 x 42 um. With a 2 um halo it
   takes 20.72 x 46 um, so eight take 7,625 um2.
-* Cell area: about 3,100 um2 at ``NUM_PARITY`` = 4 by the plan's estimate. At
-  52% of the placeable area this needs about 6,000 um2 beside the macro
-  clusters, which gives an outline of about 135 x 105 um.
+* Cell area: about 3,100 um2 at ``NUM_PARITY`` = 4 by the plan's estimate,
+  and 3,221 um2 as synthesized. At 52% of the placeable area the cells need
+  6,194 um2 beside the macro clusters. Each cluster is two macros wide with
+  the 6 um channel and a halo (2 x 16.72 + 6 + 2 = 41.4 um) and two macros
+  tall with halos (88 um), so the two take 7,293 um2. The floorplan script
+  derives the core from these figures and rounds it to sites, rows and the
+  M6 pitch, which gives a die of 132.9 x 105.3 um.
+* Every macro origin sits on a site column, a row and an M4 track, so the
+  SRAM pins land on tracks. The upper macro of each column therefore starts
+  43.2 um above the lower one (the first such row above 42 um).
 * Bytes 0 to 7 of every stream run on the west half and bytes 8 to 15 on the
   east half. Each half holds a cluster of four macros (its half of old A,
   old B, new A and new B). Pin edges face the slice centre, so west macros are
@@ -211,11 +218,18 @@ Slice
 Top
 ~~~
 
-* Outline about 330 x 248 um (4:3, wider than tall). The 2x2 slice array is
-  2 x 135 + 10 = 280 um wide and 2 x 105 + 10 = 220 um tall. A west column of
-  about 40 um holds dispatch, tracker, deferred queue (both macros), AHB, CDC
-  and reset synchronizers. North and south strips of about 14 um hold the
-  stream port buffers.
+* Outline 332.6 x 250.0 um (1.33, wider than tall). Slice origins sit on a
+  grid of 1.728 um in x (the site, M5 and M7 pitches) and 8.64 um in y (a row
+  pair and the M4 and M6 pitches), so each slice's rows and pins line up with
+  the top's. The 2x2 slice array with channels of 8.9 um between columns and
+  7.0 um between rows is then 274.7 um wide and 217.6 um tall. North and south
+  strips of about 14 um hold the stream port buffers. The west column, which
+  holds dispatch, tracker, deferred queue (both macros), AHB, CDC and reset
+  synchronizers, takes the rest of the 4:3 outline, 55.9 um.
+* Each of the 1,820 stream nets that cross the other slice row is one
+  straight M7 wire, with one fixed buffer beside the slice pin in the channel
+  between the rows. Left to placement, the repeaters filled the channels and
+  global routing overflowed in 10% of the die.
 * ``u_slice0`` and ``u_slice1`` form the south row, ``u_slice2`` and ``u_slice3``
   the north row, all in R0. Channels between slices are plain and 10 um at
   most.
@@ -226,7 +240,9 @@ Top
 * ``clk`` enters at the west edge. A balanced trunk in the channels reaches the
   clock pin at the middle of each slice's west edge.
 * Power is an M8 and M9 mesh over the whole outline, stitched to the slices'
-  M6 supply pins by minimum-width V6 and V7 stacks on free M7 tracks. No M7
+  M6 supply pins by minimum-width V6 and V7 stacks on free M7 tracks. M8
+  straps are 0.36 um wide at a 1.08 um pitch, which lies over the M6 supply
+  pins of both slice rows on the 8.64 um grid. No M7
   strap is drawn, because the narrowest wide M7 wire with its spacing covers a
   NoC track (DR-11).
 
