@@ -3,6 +3,7 @@ module eca_buffer_bank (
   input  logic         clk,
   input  logic         rst_n,
 
+  input  logic         pin_rst_n,   // raw reset pin, read by the checks alone
   // WRITE, PERFORMED NEXT CYCLE
   input  logic         write_request,
   input  logic [7:0]   write_address,
@@ -89,7 +90,9 @@ module eca_buffer_bank (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    // From a random start the synchronized reset is unknown for two cycles,
+    // so the checks also wait for the pin to be released.
+    if (rst_n && pin_rst_n) begin
       assert (!(write_request && read_advance && read_request))
         else $error("bank: write and read scheduled for the same cycle");
     end

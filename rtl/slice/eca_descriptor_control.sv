@@ -5,6 +5,7 @@ module eca_descriptor_control #(
   input  logic                                   clk,
   input  logic                                   rst_n,
 
+  input  logic                                   pin_rst_n,   // raw reset pin, read by the checks alone
   // ISSUED DESCRIPTOR
   input  logic                                   iss_valid,
   output logic                                   iss_ready,
@@ -219,7 +220,9 @@ module eca_descriptor_control #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    // From a random start the synchronized reset is unknown for two cycles,
+    // so the checks also wait for the pin to be released.
+    if (rst_n && pin_rst_n) begin
       assert (!(token_issue && pending_valid))
         else $error("descriptor control: chunk end while an earlier one is pending");
       assert (!(chunk_done && done_valid_q))

@@ -3,6 +3,7 @@ module eca_old_intake (
   input  logic         clk,
   input  logic         rst_n,
 
+  input  logic         pin_rst_n,   // raw reset pin, read by the checks alone
   // PORT
   input  logic         old_valid,
   output logic         old_ready,
@@ -91,7 +92,9 @@ module eca_old_intake (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    // From a random start the synchronized reset is unknown for two cycles,
+    // so the checks also wait for the pin to be released.
+    if (rst_n && pin_rst_n) begin
       assert (!(input_valid && !fillable[fill_slot]))
         else $error("old intake: beat for a slot that cannot take it");
     end

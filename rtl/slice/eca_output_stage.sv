@@ -4,6 +4,7 @@ module eca_output_stage #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      pin_rst_n,   // raw reset pin, read by the checks alone
   input  logic                      scan_en,
 
   // BEAT FROM THE MULTIPLY STAGE
@@ -282,7 +283,9 @@ module eca_output_stage #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    // From a random start the synchronized reset is unknown for two cycles,
+    // so the checks also wait for the pin to be released.
+    if (rst_n && pin_rst_n) begin
       assert (!(arriving && held == 2'd2))
         else $error("output stage: beat arrives at a full skid");
       assert (skid_count <= 2'd2)

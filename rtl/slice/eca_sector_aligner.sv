@@ -3,6 +3,7 @@ module eca_sector_aligner (
   input  logic          clk,
   input  logic          rst_n,
 
+  input  logic          pin_rst_n,   // raw reset pin, read by the checks alone
   // PACKET BEATS
   input  logic          head_valid,
   input  logic [127:0]  head_data,
@@ -390,7 +391,9 @@ module eca_sector_aligner (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    // From a random start the synchronized reset is unknown for two cycles,
+    // so the checks also wait for the pin to be released.
+    if (rst_n && pin_rst_n) begin
       assert (outstanding <= 4'd4)
         else $error("sector aligner: completion ring overrun");
       assert (!(push && verdict_pending && complete_count[1:0] == verdict_index))

@@ -3,6 +3,7 @@ module eca_sector_intake (
   input  logic         clk,
   input  logic         rst_n,
 
+  input  logic         pin_rst_n,   // raw reset pin, read by the checks alone
   // PORT
   input  logic         sec_valid,
   output logic         sec_ready,
@@ -104,7 +105,9 @@ module eca_sector_intake (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    // From a random start the synchronized reset is unknown for two cycles,
+    // so the checks also wait for the pin to be released.
+    if (rst_n && pin_rst_n) begin
       assert (!(skid_push && !skid_pop && skid_count == 2'd2))
         else $error("sector intake: skid overflow");
     end

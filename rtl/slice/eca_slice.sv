@@ -156,6 +156,7 @@ module eca_slice
   ) u_control (
     .clk                (clk),
     .rst_n              (reset_n),
+    .pin_rst_n          (rst_n),
     .iss_valid          (iss_valid),
     .iss_ready          (iss_ready),
     .iss_desc           (iss_desc),
@@ -190,6 +191,7 @@ module eca_slice
   eca_old_intake u_old_intake (
     .clk            (clk),
     .rst_n          (reset_n),
+    .pin_rst_n      (rst_n),
     .old_valid      (old_valid),
     .old_ready      (old_ready),
     .old_data       (old_data),
@@ -208,6 +210,7 @@ module eca_slice
   eca_sector_intake u_sector_intake (
     .clk        (clk),
     .rst_n      (reset_n),
+    .pin_rst_n  (rst_n),
     .sec_valid  (sec_valid),
     .sec_ready  (sec_ready),
     .sec_data   (sec_data),
@@ -221,6 +224,7 @@ module eca_slice
   eca_sector_aligner u_aligner (
     .clk              (clk),
     .rst_n            (reset_n),
+    .pin_rst_n        (rst_n),
     .head_valid       (head_valid),
     .head_data        (head_data),
     .head_last        (head_last),
@@ -249,6 +253,7 @@ module eca_slice
     eca_buffer_bank u_old_bank (
       .clk           (clk),
       .rst_n         (reset_n),
+      .pin_rst_n     (rst_n),
       .write_request (old_write_request[b]),
       .write_address (old_write_address),
       .write_data    (old_write_data),
@@ -264,6 +269,7 @@ module eca_slice
     eca_buffer_bank u_new_bank (
       .clk           (clk),
       .rst_n         (reset_n),
+      .pin_rst_n     (rst_n),
       .write_request (new_write_request[b]),
       .write_address (new_write_address),
       .write_data    (new_write_data),
@@ -376,6 +382,7 @@ module eca_slice
   ) u_output (
     .clk          (clk),
     .rst_n        (reset_n),
+    .pin_rst_n    (rst_n),
     .scan_en      (scan_en),
     .beat_valid   (delta_valid),
     .beat_crc     (delta_crc),
