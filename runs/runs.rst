@@ -43,6 +43,17 @@ been routed.
      - not routed
      - 18,878 and 4 slices
      - 19.7% of the top's own rows
+   * - signoff-slice-1
+     - 7c307ef
+     - ``eca_slice``
+     - routed, whole sign-off: SIGNOFF PASS
+     - +90.7
+     - 0
+     - +9.3 (FF)
+     - none at global route
+     - 0 router violations
+     - 21,013 synthesized, 25,809 placed
+     - 71.7% of the core, macros included
 
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
@@ -51,6 +62,16 @@ view and the routing rules of the slice were uncommitted. Both levels passed
 the placed-design check (no unconstrained endpoint, no unmatched query, legal
 macros, supplies connected). The development runs before it are in
 ``2026-12-25-placement-timing.rst``.
+
+signoff-slice-1 ran ``make route-slice gds-slice views-slice`` and then
+``signoff run signoff/eca_slice.toml --record`` on 7c307ef, with the bench's
+working copy of that time. Its report excerpt is ``eca_slice-signoff.txt``.
+Static IR drop was 0.67% on VDD and 0.69% on VSS (at most 1.0%), clock skew
+at port registers 27.9 ps (at most 50), clock-pin slew 31.4 ps (at most 60),
+lines and branches 100% covered, 29 of 30 drawn mutants and 20 of 20 control
+mutants caught. The DRC deck ran on 36 of 154 windows and its 14,781 markers
+lie in rules that stock blocks break too. LVS traced metal and vias to the
+cells' pins only, since the kit has no LVS deck.
 
 .. image:: eca_slice_placed.png
    :width: 45%
