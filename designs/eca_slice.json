@@ -52,7 +52,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [

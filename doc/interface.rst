@@ -227,9 +227,11 @@ descriptor. A failed or incomplete sector gives 32 zero delta beats.
 with a non-zero mask ends its delta packet with ``pdl_last``, and a mask of zero
 gives no delta beats.
 
-A delta beat leaves in the same cycle as the chunk beat of the same position,
-and the two advance only when both ``chk_ready`` and ``pdl_ready`` are high.
-Beats of unmasked sectors and the CRC beat use ``chk_`` alone.
+A delta beat leaves in the same cycle as the chunk beat of the same position.
+Such a pair is one transfer. ``chk_valid`` and ``pdl_valid`` rise together for
+it and stay high until a cycle in which both ``chk_ready`` and ``pdl_ready``
+are high, and neither stream advances alone. Beats of unmasked sectors and
+the CRC beat use ``chk_`` alone.
 
 Performance
 -----------
@@ -297,7 +299,9 @@ So descriptors of one key are issued, and complete, in the order in which they
 were looked up, and at most one of them is between issue and write-back at any
 time.
 
-The lookup stalls (the chosen port keeps its descriptor) when a miss finds no
+Without a stall, a descriptor accepted on ``dsc_`` is looked up within 16
+cycles, whatever the other ports do. The lookup stalls (the chosen port keeps
+its descriptor) when a miss finds no
 FREE entry, when a miss finds its slice's issue queue full, or when a hit finds
 the deferred queue full.
 
@@ -406,7 +410,9 @@ transfer in progress, also during reset.
      - 0
      - DONE completions of slice ``s`` with the framing flag
 
-Counters are 32 bits wide and wrap. They count in the core clock domain.
+Counters are 32 bits wide and wrap. They count in the core clock domain,
+within 4 core cycles of the event at the ports (a DONE leaving on ``cpl_``, or
+a descriptor deferred). Unused bits of every register read 0.
 
 STATUS, DEFER_HWM and the counters reach ``hclk`` as one snapshot, taken in a
 single core cycle and carried by a request and acknowledge handshake whose

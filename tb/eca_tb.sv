@@ -229,8 +229,11 @@ module eca_tb;
   int      sweep_anchor[NUM_SLICES];      // chunk beat that starts a drop sweep, -1 off
   int      sweep_offset[NUM_SLICES];
   int      sweep_span;
-  bit      sweep_pdl;
+  int      sweep_kind;                    // 0 chk_ready, 1 pdl_ready, 2 sec_valid
   int      drop_cycle[NUM_SLICES];
+  int      sweep_count[NUM_SLICES];       // chunks swept so far
+  int      gap_anchor[NUM_SLICES];        // packet beat that starts a sec_valid gap sweep, -1 off
+  int      gap_cycle[NUM_SLICES];
 
   // output stability
   bit                                     chk_pending[NUM_SLICES];
@@ -510,6 +513,7 @@ module eca_tb;
       pdl_pending[s] = 1'b0;
       cpl_pending[s] = 1'b0;
       drop_cycle[s] = -1;
+      gap_cycle[s] = -1;
     end
     waiting.delete();
     alive = 0;
@@ -726,6 +730,8 @@ module eca_tb;
     for (int k = 0; k < $countones(item.mask); k++)
       if (sector_end_beat(k) == sec_index[s])
         item.sector_done[item.packet_sector[k]] = cycle;
+    if (gap_anchor[s] == sec_index[s])
+      gap_cycle[s] = cycle + sweep_offset[s];
     sec_index[s]++;
     if (sec_index[s] == item.packet.size()) begin
       void'(sec_q[s].pop_front());
@@ -843,8 +849,24 @@ module eca_tb;
     void'(out_q[s].pop_front());
     chk_index[s] = 0;
     pdl_index[s] = 0;
-    if (sweep_anchor[s] >= 0)
-      sweep_offset[s] = sweep_offset[s] % sweep_span + 1;
+    if (sweep_anchor[s] >= 0 || gap_anchor[s] >= 0) begin
+      sweep_count[s]++;
+      sweep_offset[s] = sweep_count[s] % sweep_span + 1;
+      place_sweep(s);
+    end
+  endfunction
+
+  // The next chunk's drop sits near another boundary: output sector
+  // boundaries for chk_ready and pdl_ready, packet sector ends for sec_valid.
+  function automatic void place_sweep(int s);
+    int boundary = (sweep_count[s] + 2 * s) % (SECTORS - 1) + 1;
+    if (sweep_kind == 2) begin
+      sweep_anchor[s] = -1;
+      gap_anchor[s] = sector_end_beat(boundary - 1) - 9;
+    end else begin
+      gap_anchor[s] = -1;
+      sweep_anchor[s] = SECTOR_BEATS * boundary - 10;
+    end
   endfunction
 
   // Inputs for the next cycle. A valid input stays up until its transfer.
@@ -859,13 +881,14 @@ module eca_tb;
       if (!old_busy)
         old_show[s] = old_q[s].size() > 0 && stream_ready(old_q[s][0]) && !chance(old_gap_pct);
       if (!sec_busy)
-        sec_show[s] = sec_q[s].size() > 0 && stream_ready(sec_q[s][0]) && !chance(sec_gap_pct);
+        sec_show[s] = sec_q[s].size() > 0 && stream_ready(sec_q[s][0]) && !chance(sec_gap_pct)
+                      && gap_cycle[s] != cycle + 1;
 
       cpl_ready_next[s] = chance(cpl_ready_pct);
       chk_ready_next[s] = chance(chk_ready_pct);
       pdl_ready_next[s] = chance(pdl_ready_pct);
       if (drop_cycle[s] == cycle + 1) begin
-        if (sweep_pdl)
+        if (sweep_kind == 1)
           pdl_ready_next[s] = 1'b0;
         else
           chk_ready_next[s] = 1'b0;
@@ -1324,6 +1347,12 @@ module eca_tb;
       send(make_item(s, fresh_key(), 8'hFF, 8'h00, full + 3));
       send(make_item(s, fresh_key(), 8'h13, 8'h10, packet_beats(3) + 2));
       send(make_item(s, fresh_key(), 8'h55));
+      // early ends inside a sector's data and trailer, at both alignments
+      for (int n = 0; n < 6; n++) begin
+        int cuts[] = '{2, 10, 31, 34, 47, 65, 66, 80, 97, 98, 131, 150, 163, 196, 200, 228, 230, 259,
+                       5, 40, 64, 99, 129, 162, 195, 227};
+        send(make_item(s, fresh_key(), n % 3 == 2 ? 8'hB6 : 8'hFF, 8'h00, cuts[(6 * s + n) % cuts.size()]));
+      end
       for (int n = 0; n < 3; n++) begin
         bit [7:0] mask = 8'($urandom) | 8'h01;
         send(make_item(s, fresh_key(), mask, 8'($urandom), chance(50) ? $urandom_range(1, packet_beats($countones(mask)) + 2) : -1));
@@ -1591,18 +1620,21 @@ module eca_tb;
     sec_gap_pct   = 0;
     old_gap_pct   = 0;
     sweep_span    = 18;
-    for (int pass = 0; pass < 2; pass++) begin
-      sweep_pdl = pass == 1;
+    for (int pass = 0; pass < 3; pass++) begin
+      sweep_kind = pass;
       for (int s = 0; s < NUM_SLICES; s++) begin
-        sweep_anchor[s] = SECTOR_BEATS * (2 * s + 1) - 10;
+        sweep_count[s] = 0;
         sweep_offset[s] = 1;
+        place_sweep(s);
         for (int n = 0; n < sweep_span; n++)
           send(make_item(s, fresh_key(), 8'hFF));
       end
       wait_quiet();
     end
-    for (int s = 0; s < NUM_SLICES; s++)
+    for (int s = 0; s < NUM_SLICES; s++) begin
       sweep_anchor[s] = -1;
+      gap_anchor[s] = -1;
+    end
     check_registers_settled();
   endtask
 
@@ -2028,7 +2060,7 @@ module eca_tb;
     poll_count   = 0;
     hwm_floor    = 0;
     sweep_span   = 1;
-    sweep_pdl    = 1'b0;
+    sweep_kind   = 0;
     dma_delay     = 8;
     chk_ready_pct = 100;
     pdl_ready_pct = 100;
@@ -2053,6 +2085,9 @@ module eca_tb;
       sweep_anchor[s]   = -1;
       sweep_offset[s]   = 1;
       drop_cycle[s]     = -1;
+      sweep_count[s]    = 0;
+      gap_anchor[s]     = -1;
+      gap_cycle[s]      = -1;
       chk_pending[s]    = 1'b0;
       pdl_pending[s]    = 1'b0;
       cpl_pending[s]    = 1'b0;
