@@ -21,6 +21,7 @@ help:
 	@echo "make synth         synthesis of both levels"
 	@echo "make place         both levels through detailed placement"
 	@echo "make model         protocol models (outside CI)"
+	@echo "make sim           the bench runs in Verilator alone"
 
 # PLATFORM
 $(PLATFORM_DIR)/config.mk: flow/setup_platform.sh flow/withdrawn_shapes.txt
@@ -74,3 +75,22 @@ ci:
 	tail -40 $(CI_DIR)/bench.log; \
 	echo "flow $$flow_status, bench $$bench_status"; \
 	test $$flow_status -eq 0 -a $$bench_status -eq 0
+
+# QUICK BENCH
+# The bench in Verilator alone, without the sign-off command's other checks.
+BENCH_DIR := build/bench
+BENCH_RTL = $(call design_files,eca_top)
+BENCH_FILES := tb/cell_models.sv tb/eca_ref_pkg.sv tb/eca_tb.sv
+
+$(BENCH_DIR)/Veca_tb: $(BENCH_RTL) $(BENCH_FILES)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module eca_tb -Mdir $(BENCH_DIR) $(BENCH_RTL) $(BENCH_FILES) >$(BENCH_DIR).log 2>&1 \
+	  || { tail -20 $(BENCH_DIR).log; exit 1; }
+
+.PHONY: sim
+sim: $(BENCH_DIR)/Veca_tb
+	python3 -c 'import json; print("\n".join(json.load(open("designs/eca_top.json"))["bench"]["plusargs"]))' | \
+	while read -r run; do \
+	  result=$$($(BENCH_DIR)/Veca_tb $$run +period_ns=1.0 | grep -v '^- ' | tail -n 1); \
+	  echo "$$run: $$result"; test "$$result" = "BENCH PASS" || exit 1; \
+	done
