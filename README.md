@@ -12,14 +12,16 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 
 <img src="runs/eca_top_placed.png" width="360" alt="Placed top: west column, 2x2 slice array, port strips">
 
-The design is not signed off. It has been taken through placement at both
-levels. Clock trees, routing and the whole sign-off runs are the next work.
+The design is not signed off. The slice is routed and passes its whole
+sign-off run (SIGNOFF PASS, run signoff-slice-1). The top is placed, and its
+clock tree, routing and whole sign-off run are the next work.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 1.0 ns | placed WNS +64.3 ps slice, +43.9 ps top, ideal clocks | place-1, dc573c3 |
+| Core clock at SS, 0.63 V, 100 C with OCV | 1.0 ns | routed slice setup +90.7 ps; placed top WNS +43.9 ps, ideal clocks | signoff-slice-1, 7c307ef; place-1, dc573c3 |
+| Hold at FF and SS, both modes | met | routed slice +9.3 ps; top not yet measured | signoff-slice-1, 7c307ef |
 | Chunk period per slice | 264 cycles or less | 261 cycles | bench run workload, 4fa9838 |
 | Sector-to-delta latency | 10 cycles or less | 8 cycles | bench run workload, 4fa9838 |
 | SLVT share | at most 28% per level | slice 0.8%, top 3.1% of cells | place-1 synthesis, dc573c3 |
@@ -27,8 +29,10 @@ levels. Clock trees, routing and the whole sign-off runs are the next work.
 | Slice utilization | 52% of the placeable area | 52.7% at the floorplan, 61.1% placed | place-1, dc573c3 |
 | Top outline | about 4:3, channels 10 um or less | 332.6 x 250.0 um (1.33), channels 8.9 and 7.0 um | place-1, dc573c3 |
 | Withdrawn 256x128 SRAM | named in no netlist, LEF or DEF | none found under build/ | `make check-withdrawn` |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | not yet measured | |
-| Hold at FF | met | not yet measured (no clock tree) | |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.67% VDD, 0.69% VSS; top not yet measured | signoff-slice-1, 7c307ef |
+| Clock skew at port registers | 5% of the period or 30 ps | slice 27.9 ps | signoff-slice-1, 7c307ef |
+| Coverage | 90% of lines and branches | 100% and 100% (slice) | signoff-slice-1, 7c307ef |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (top draw) | CI bench run, 9b1e6a9 |
 
 Figures of each run are in [runs/runs.rst](runs/runs.rst).
 
