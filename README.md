@@ -32,7 +32,7 @@ clock tree, routing and whole sign-off run are the next work.
 | Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.67% VDD, 0.69% VSS; top not yet measured | signoff-slice-1, 7c307ef |
 | Clock skew at port registers | 5% of the period or 30 ps | slice 27.9 ps | signoff-slice-1, 7c307ef |
 | Coverage | 90% of lines and branches | 100% and 100% (slice) | signoff-slice-1, 7c307ef |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (top draw) | CI bench run, 9b1e6a9 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (top draw) | `make ci` on a clean clone of 18f9ce2 |
 
 Figures of each run are in [runs/runs.rst](runs/runs.rst).
 
