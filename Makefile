@@ -11,6 +11,7 @@ include tools/eqcheck.mk
 include tools/sims.mk
 include model/model.mk
 include flow/layout.mk
+include flow/checks.mk
 
 SIGNOFF ?= signoff
 
@@ -94,3 +95,25 @@ sim: $(BENCH_DIR)/Veca_tb
 	  result=$$($(BENCH_DIR)/Veca_tb $$run +period_ns=1.0 | grep -v '^- ' | tail -n 1); \
 	  echo "$$run: $$result"; test "$$result" = "BENCH PASS" || exit 1; \
 	done
+
+# WHOLE SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level and the project's own checks. Each part runs even when one before it
+# failed, so one pass shows every miss; the target fails if any did.
+SIGNOFF_DIR := build/signoff_all
+PROJECT_CHECKS := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-shift-slice scan-shift-top \
+  flat-timing flat-timing-refuses check-noc check-noc-refuses
+
+.PHONY: signoff layouts
+layouts:
+	$(MAKE) platform synth-slice route-slice gds-slice views-slice synth-top route-top gds-top
+
+signoff: layouts
+	mkdir -p $(SIGNOFF_DIR)
+	set -o pipefail; status=0; \
+	$(SIGNOFF) run signoff/eca_slice.toml | tee $(SIGNOFF_DIR)/eca_slice.log || status=1; \
+	$(SIGNOFF) run signoff/eca_top.toml | tee $(SIGNOFF_DIR)/eca_top.log || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) $$check >$(SIGNOFF_DIR)/$$check.log 2>&1 && echo "PASS  $$check" || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
