@@ -27,22 +27,32 @@ $(foreach pair,$(join $(wordlist 2,99,$(PNR_STAGES)),$(addprefix :,$(filter-out 
 $(PNR_DIR)/$(1)/$(firstword $(subst :, ,$(pair))).odb: $(PNR_DIR)/$(1)/$(lastword $(subst :, ,$(pair))).odb)
 endef
 
-# SLICE VIEWS FOR THE TOP
-# The slice's abstract and timing view come from its placed database until
-# a routed one exists.
-SLICE_VIEWS := $(PNR_DIR)/eca_slice/eca_slice.lef $(PNR_DIR)/eca_slice/eca_slice.lib
+# PLACED SLICE VIEWS
+# An abstract and a slow timing view of the placed slice, for a first
+# synthesis of the top before the slice is routed.
+SLICE_PLACED_VIEWS := $(PNR_DIR)/eca_slice/eca_slice.lef $(PNR_DIR)/eca_slice/eca_slice.lib
 
-$(SLICE_VIEWS) &: flow/abstract.tcl $(PNR_DIR)/eca_slice/8_place.odb
+$(SLICE_PLACED_VIEWS) &: flow/abstract.tcl $(PNR_DIR)/eca_slice/8_place.odb
 	$(call pnr_env,eca_slice,$(SLICE_NETLIST),$(SLICE_SDC)) PORT_DRIVERS=0 \
 	  $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(PNR_DIR)/eca_slice/abstract.log flow/abstract.tcl >/dev/null 2>&1 \
 	  || { tail -30 $(PNR_DIR)/eca_slice/abstract.log; exit 1; }
 
+# SLICE VIEWS FOR THE TOP
+# The top is laid out on the routed slice's abstract. Placement times the
+# slices by their slow view, and from the clock tree on each scene takes the
+# view of its own corner.
+SLICE_VIEW_DIR := $(PNR_DIR)/eca_slice/views
+SLICE_LEF := $(SLICE_VIEW_DIR)/eca_slice.lef
+SLICE_SLOW_LIB := $(SLICE_VIEW_DIR)/eca_slice_SS.lib
+SLICE_FAST_LIB := $(SLICE_VIEW_DIR)/eca_slice_FF.lib
+SLICE_VIEWS := $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+
 $(eval $(call pnr_level,eca_slice,$(SLICE_NETLIST),$(SLICE_SDC),,))
-$(eval $(call pnr_level,eca_top,$(TOP_NETLIST),$(TOP_SDC),$(SLICE_VIEWS),BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) BLOCK_LIBS=$(word 2,$(SLICE_VIEWS))))
+$(eval $(call pnr_level,eca_top,$(TOP_NETLIST),$(TOP_SDC),$(SLICE_VIEWS),BLOCK_LEFS=$(SLICE_LEF) BLOCK_LIBS=$(SLICE_SLOW_LIB)))
 
 .PHONY: place-slice place-top slice-views
 place-slice: $(PNR_DIR)/eca_slice/9_check_placed.odb
-slice-views: $(SLICE_VIEWS)
+slice-views: $(SLICE_PLACED_VIEWS)
 place-top: $(PNR_DIR)/eca_top/9_check_placed.odb
 
 # PLACED DESIGN CHECK REFUSALS
@@ -124,7 +134,6 @@ $(SLICE_GDS): $(SLICE_DIR)/14_final.odb flow/gds.py
 
 # ROUTED SLICE VIEWS
 # One session for each view, so that each timing view holds its own corner.
-SLICE_VIEW_DIR := $(SLICE_DIR)/views
 SLICE_ROUTED_VIEWS := $(addprefix $(SLICE_VIEW_DIR)/eca_slice,.lef _SS.lib _TT.lib _FF.lib)
 
 define slice_view
@@ -144,3 +153,46 @@ $(SLICE_VIEW_DIR)/eca_slice_%.lib: $(SLICE_DIR)/14_final.odb $(PNR_COMMON) flow/
 route-slice: $(SLICE_DIR)/14_final.odb
 gds-slice: $(SLICE_GDS)
 views-slice: $(SLICE_ROUTED_VIEWS)
+
+# ROUTING OF THE TOP
+# The top goes on from its checked placement like the slice. From the clock
+# tree on it times the slices by the view of each corner.
+TOP_DIR := $(PNR_DIR)/eca_top
+TOP_ROUTE_STAGES := 10_cts 11_global_route 12_detail_route 13_fill 14_final
+
+# laypnr's repairs also buffer the nets into and over hardened blocks
+# against crosstalk, which no sign-off limit asks for. At the top that took
+# 3,800 buffers at global route and four times the run time, so these
+# noise cures are turned off.
+TOP_LAYOUT_SETTINGS := set_signoff_parts -noise_cures 0
+
+$(foreach stage,$(TOP_ROUTE_STAGES),$(TOP_DIR)/$(stage).odb): $(TOP_DIR)/%.odb: \
+    $(PNR_COMMON) flow/corners.tcl flow/eca_top/settings.tcl $(SLICE_VIEWS) | $(PLATFORM_DIR)/config.mk
+	$(call pnr_env,eca_top,$(TOP_NETLIST),$(TOP_SDC)) \
+	  BLOCK_LEFS=$(SLICE_LEF) BLOCK_SLOW_LIBS=$(SLICE_SLOW_LIB) BLOCK_FAST_LIBS=$(SLICE_FAST_LIB) \
+	  LAYOUT_SETTINGS='$(TOP_LAYOUT_SETTINGS)' \
+	  $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(@D)/$*.log \
+	  $(call pnr_script,eca_top,$*) >/dev/null 2>&1 || { tail -30 $(@D)/$*.log; rm -f $@; exit 1; }
+
+define top_route_order
+$(foreach stage,$(TOP_ROUTE_STAGES),
+$(TOP_DIR)/$(stage).odb: $(call pnr_script,eca_top,$(stage)))
+
+$(foreach pair,$(join $(TOP_ROUTE_STAGES),$(addprefix :,$(lastword $(PNR_STAGES)) $(filter-out $(lastword $(TOP_ROUTE_STAGES)),$(TOP_ROUTE_STAGES)))),
+$(TOP_DIR)/$(firstword $(subst :, ,$(pair))).odb: $(TOP_DIR)/$(lastword $(subst :, ,$(pair))).odb)
+endef
+$(eval $(top_route_order))
+
+# GDS OF THE TOP
+# The slices take the layout of the slice's own GDS in place of their
+# abstract.
+TOP_GDS := $(TOP_DIR)/eca_top.gds
+
+$(TOP_GDS): $(TOP_DIR)/14_final.odb $(SLICE_GDS) $(SLICE_LEF) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(TOP_DIR)/14_final.def --top eca_top \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) $(SLICE_LEF) --gds $(GDS_CELLS) $(SLICE_GDS) \
+	  --allow-empty 'fakeram_.*' --out $@ >$(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+
+.PHONY: route-top gds-top
+route-top: $(TOP_DIR)/14_final.odb
+gds-top: $(TOP_GDS)
