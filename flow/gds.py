@@ -40,12 +40,19 @@ def main():
 
     # CELL LAYOUTS
     # The LEF abstracts give way to the cells' own layouts. Vias that the
-    # DEF reader built from the LEF stay.
+    # DEF reader built from the LEF stay. A block's GDS holds its own copy
+    # of the library cells, so a cell that an earlier file has filled is
+    # kept and the later copy skipped, rather than drawn twice.
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+            cell.ghost_cell = True
+    cell_options = db.LoadLayoutOptions()
+    cell_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for path in args.gds:
-        layout.read(path)
+        layout.read(path, cell_options)
+    for cell in layout.each_cell():
+        cell.ghost_cell = False
 
     result = db.Layout()
     result.dbu = layout.dbu
