@@ -2,8 +2,8 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-# The top is synthesized against the placed slice's timing view.
-SLICE_LIB ?= $(or $(PNR_DIR),build/pnr)/eca_slice/eca_slice.lib
+# The top is synthesized against the routed slice's slow timing view.
+SLICE_LIB ?= $(or $(PNR_DIR),build/pnr)/eca_slice/views/eca_slice_SS.lib
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -71,7 +71,7 @@ ci:
 	mkdir -p $(CI_DIR)
 	$(MAKE) bench >$(CI_DIR)/bench.log 2>&1 & bench_pid=$$!; \
 	$(MAKE) checks platform synth-slice place-slice check-placed-refuses check-floorplan check-floorplan-refuses \
-	  equiv-slice equiv-refuses early-slice synth-top early-top check-withdrawn; flow_status=$$?; \
+	  equiv-slice equiv-refuses early-slice views-slice synth-top early-top check-withdrawn; flow_status=$$?; \
 	wait $$bench_pid; bench_status=$$?; \
 	tail -40 $(CI_DIR)/bench.log; \
 	echo "flow $$flow_status, bench $$bench_status"; \

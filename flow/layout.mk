@@ -8,7 +8,7 @@ CHECK_FLOORPLAN := scripts/check_floorplan.tcl flow/eca_slice/settings.tcl flow/
 # PICTURES
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/image.tcl
 	DESIGN_NAME=$(firstword $(subst /, ,$*)) RESULTS_DIR=$(@D) IMAGE_STAGE=$(notdir $*) \
-	  $(if $(filter eca_top/%,$*),BLOCK_LEFS=$(PNR_DIR)/eca_slice/eca_slice.lef) QT_QPA_PLATFORM=offscreen \
+	  $(if $(filter eca_top/%,$*),BLOCK_LEFS=$(PNR_DIR)/eca_slice/views/eca_slice.lef) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/image.tcl >$(@D)/$(notdir $*).image.log 2>&1 \
 	  || { tail -20 $(@D)/$(notdir $*).image.log; exit 1; }
 
