@@ -18,8 +18,8 @@ read_constraints
 set block [ord::get_db_block]
 
 # PORT BUFFERS
-# The stream nets that cross a slice row are held since placement, so they
-# keep the one buffer or none that placement gave them.
+# The stream nets that cross a slice row are held since the pin stage, so
+# they keep the one buffer that it gave them.
 buffer_ports -buffer_cell $port_buffer
 detailed_placement
 

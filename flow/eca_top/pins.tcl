@@ -127,8 +127,11 @@ check_pins_placed
 # one of a north slice the south edge over the south slice, on M7. Each such
 # wire stays one straight span and is kept as it is, because a buffer along
 # it could only stand beside the slice that it crosses and would pull the
-# wire through the channels. An output gets one buffer at its slice pin, in
-# the rows between the slices, and an input is driven by its port alone.
+# wire through the channels. Every crossing has one fixed buffer at its near
+# end, so that a cell drives the long wire. An output's buffer stands at its
+# slice pin, in the rows between the slices. An input's stands in the port
+# strip, in the rows next to its port and right in line with its slice pin,
+# so that the jog from the port stays in the strip.
 # Repairs leave these paths alone, since nothing on the top can shorten them.
 set slice_boxes [lmap inst [instances_of $slice_master] {$inst getBBox}]
 proc crosses {x low high} {
@@ -140,16 +143,24 @@ proc crosses {x low high} {
   return 0
 }
 
-# Free stretches of the rows that lie wholly between the slice rows, less
-# the places of the taps and end caps.
+# Free stretches of the rows that lie wholly in a port strip or between the
+# slice rows, less the places of the taps and end caps.
 set south_row [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
+set north_row_top [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMax}]]
 set channel_low  [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box yMin] == $south_row ? [$box yMax] : 0}}]]
 set channel_high [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box yMin] > $south_row ? [$box yMin] : Inf}}]]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set free {}
+set strip_rows {south {} north {} channel {}}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $channel_low || [$box yMax] > $channel_high} {
+  if {[$box yMax] <= $south_row} {
+    dict lappend strip_rows south $row
+  } elseif {[$box yMin] >= $north_row_top} {
+    dict lappend strip_rows north $row
+  } elseif {[$box yMin] >= $channel_low && [$box yMax] <= $channel_high} {
+    dict lappend strip_rows channel $row
+  } else {
     continue
   }
   dict set free $row [list [list [$box xMin] [$box xMax]]]
@@ -177,8 +188,46 @@ foreach inst [$block getInsts] {
   }
 }
 
-set buffer_master [$db findMaster $cross_buffer]
-set buffer_width [$buffer_master getWidth]
+# The free place in the given rows nearest to x, on the site grid, where a
+# cell of the given width fits. With y given, rows count by their distance
+# from it as well. The place is taken out of its row.
+proc take_place {rows width x {y ""}} {
+  global free site_width
+  set best {}
+  foreach row $rows {
+    lassign [$row getOrigin] origin row_y
+    set rise [expr {$y eq "" ? 0 : abs($row_y - $y)}]
+    foreach stretch [dict get $free $row] {
+      lassign $stretch left right
+      if {$right - $left < $width} {
+        continue
+      }
+      set place [expr {$origin + round(double($x - $origin) / $site_width) * $site_width}]
+      set place [expr {min(max($place, $left), $right - $width)}]
+      set distance [expr {abs($place - $x) + $rise}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $row $place]
+      }
+    }
+  }
+  if {![llength $best]} {
+    return {}
+  }
+  lassign $best distance row place
+  set cut {}
+  foreach stretch [dict get $free $row] {
+    lassign $stretch left right
+    if {$place >= $left && $place < $right} {
+      if {$place > $left} { lappend cut [list $left $place] }
+      if {$place + $width < $right} { lappend cut [list [expr {$place + $width}] $right] }
+    } else {
+      lappend cut $stretch
+    }
+  }
+  dict set free $row $cut
+  return [list $row $place]
+}
+
 set crossings {}
 foreach net [$block getNets] {
   set ports [$net getBTerms]
@@ -192,63 +241,67 @@ foreach net [$block getNets] {
   if {![crosses $pin_x [expr {min($pin_y, $port_y)}] [expr {max($pin_y, $port_y)}]]} {
     continue
   }
-  lappend crossings [list $pin_x $net $pin]
+  lappend crossings [list $pin_x $net $pin [lindex $ports 0] $port_y]
 }
 
-set buffered 0
+# BUFFERS AT THE NEAR ENDS
+# The ready inputs of the south slices keep the least slack of all crossings
+# at SS, so their buffer is the fastest single stage at that load. The data
+# inputs' BUFx4f would take about 20 ps of the 37 ps that these keep.
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set counts {output 0 input 0}
+set farthest 0
 foreach crossing [lsort -integer -index 0 $crossings] {
-  lassign $crossing pin_x net pin
+  lassign $crossing pin_x net pin port port_y
+  set name [$net getName]
+  set cell $cross_buffer
   if {[$pin isOutputSignal]} {
-    # The nearest free place in any channel row, at most a few microns along.
-    set best {}
-    set wanted [expr {$pin_x - $buffer_width / 2}]
-    dict for {row stretches} $free {
-      set origin [lindex [$row getOrigin] 0]
-      foreach stretch $stretches {
-        lassign $stretch left right
-        set x [expr {$origin + max(0, round(double($wanted - $origin) / $site_width)) * $site_width}]
-        set x [expr {max($x, $left)}]
-        if {$x + $buffer_width > $right} {
-          continue
-        }
-        set distance [expr {abs($x - $wanted)}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-          set best [list $distance $row $x]
-        }
+    set kind output
+    set rows [dict get $strip_rows channel]
+    set y ""
+  } else {
+    set kind input
+    set rows [dict get $strip_rows [expr {$port_y < $die_middle ? "south" : "north"}]]
+    set y $port_y
+    foreach pattern $cross_fast_inputs {
+      if {[string match $pattern [$port getName]]} {
+        set cell $cross_fast_buffer
       }
     }
-    lassign $best distance row x
-    if {![llength $best] || $distance > [dbu $cross_reach]} {
-      error "no room for the buffer of [$net getName] within $cross_reach um of its slice pin"
-    }
-    set y [[$row getBBox] yMin]
-    set buffer [insert_buffer -buffer_cell [get_lib_cells */$cross_buffer] -net [get_nets [$net getName]] \
-      -location [list [um $x] [um $y]] -buffer_name cross -net_name cross]
-    set inst [$block findInst [get_full_name $buffer]]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        [$iterm getNet] setDoNotTouch 1
-      }
-    }
-    set cut {}
-    foreach stretch [dict get $free $row] {
-      lassign $stretch left right
-      if {$x >= $left && $x < $right} {
-        if {$x > $left} { lappend cut [list $left $x] }
-        if {$x + $buffer_width < $right} { lappend cut [list [expr {$x + $buffer_width}] $right] }
-      } else {
-        lappend cut $stretch
-      }
-    }
-    dict set free $row $cut
-    incr buffered
   }
-  $net setDoNotTouch 1
+  set width [[$db findMaster $cell] getWidth]
+  set wanted [expr {$pin_x - $width / 2}]
+  set place [take_place $rows $width $wanted $y]
+  if {![llength $place] || abs([lindex $place 1] - $wanted) > [dbu $cross_reach]} {
+    error "no room for the buffer of $name within $cross_reach um of its slice pin"
+  }
+  lassign $place row x
+  set farthest [expr {max($farthest, abs($x - $wanted))}]
+  set row_y [[$row getBBox] yMin]
+  set buffer [insert_buffer -buffer_cell [get_lib_cells */$cell] -net [get_nets $name] \
+    -location [list [um $x] [um $row_y]] -buffer_name cross -net_name cross]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  dict incr counts $kind
 }
-puts "Stream crossings: [llength $crossings] wires kept straight, $buffered output buffers between the slice rows"
+puts [format "Stream crossings: %d wires kept straight, %d output buffers between the slice rows, %d input buffers in the port strips, at most %.3f um off their slice pins" \
+  [llength $crossings] [dict get $counts output] [dict get $counts input] [um $farthest]]
+
+# Every crossing port must now meet its buffer alone.
+foreach crossing $crossings {
+  set port [lindex $crossing 3]
+  set pins [[$port getNet] getITerms]
+  if {[llength $pins] != 1 || [[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    error "port [$port getName] meets no single buffer"
+  }
+}
 
 write_stage 3_pins

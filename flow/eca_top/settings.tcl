@@ -40,8 +40,10 @@ set deferred_slots {
 
 # PINS
 set pin_spacing_tracks 2
-set cross_buffer BUFx4f_ASAP7_75t_L   ;# at a slice output whose wire crosses the other slice row
-set cross_reach  3.0                  ;# farthest that buffer stands from its pin, along x
+set cross_buffer      BUFx4f_ASAP7_75t_L    ;# drives a wire that crosses the other slice row
+set cross_fast_buffer BUFx12f_ASAP7_75t_SL  ;# the same, for the inputs below
+set cross_fast_inputs {chk_ready* pdl_ready*}
+set cross_reach       3.0                   ;# farthest that a buffer stands from its slice pin, along x
 
 # POWER
 # M6 straps match the slice's supply pins, and the M8 straps lie over them.
