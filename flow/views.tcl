@@ -28,6 +28,11 @@ if {$view eq "LEF"} {
   set ::clock_tree_built 1
   set ::env(FREE_TEST_CONTROLS) 1
   read_sdc $::env(SDC_FILE)
+
+  # Test mode stays at 0. Left free, the reset bypass gives arcs from rst_n
+  # to the reset-gated valid and ready outputs, and the top would then see
+  # its raw reset reach the registers behind them.
+  set_case_analysis 0 [get_ports test_mode]
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$view $views/${design}_$view.lib
 }

@@ -48,6 +48,15 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, so the RTL has the scan ports only"
 
 # RESETS
+# Each slice synchronizes rst_n itself, and the slice's own sign-off checks
+# that crossing, which the top sees only as a pin of the hardened block.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice0.rst_n", "u_slice1.rst_n", "u_slice2.rst_n", "u_slice3.rst_n"]
+modes = ["func"]
+reason = "the raw core reset enters each hardened slice, whose own synchronizer takes it for assertion and release"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
@@ -56,7 +65,7 @@ reason = "raw resets, each synchronized in its own domain for assertion and rele
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives reset straight to the flops"
 
