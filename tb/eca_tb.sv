@@ -602,6 +602,7 @@ module eca_tb;
     if (dsc_ready[s] === 1'b1 && !allowed[s])
       fail($sformatf("dsc_ready high on port %0d, which CONFIG disables", s));
     check_stable(s);
+    check_pairing(s);
 
     if (dsc_x)
       accept(s);
@@ -636,6 +637,18 @@ module eca_tb;
     if (cpl_pending[s] && (cpl_valid[s] !== 1'b1
         || cpl_previous[s] !== {cpl_kind[s], cpl_tag[TAG_BITS*s +: TAG_BITS], cpl_status[STATUS_BITS*s +: STATUS_BITS]}))
       fail($sformatf("port %0d completion dropped or changed before its transfer", s));
+  endfunction
+
+  // A beat of a masked sector shows chk_valid and pdl_valid together. Any
+  // other beat, and a cycle with no chunk beat due, leaves pdl_valid low.
+  function automatic void check_pairing(int s);
+    bit paired = out_q[s].size() > 0 && chk_index[s] < CHUNK_BEATS
+                 && out_q[s][0].mask[chk_index[s] / SECTOR_BEATS];
+    if (paired && chk_valid[s] !== pdl_valid[s])
+      fail($sformatf("slice %0d tag %h: chunk beat %0d of a masked sector shows chk_valid %b and pdl_valid %b",
+                     s, out_q[s][0].tag, chk_index[s], chk_valid[s], pdl_valid[s]));
+    if (!paired && pdl_valid[s] !== 1'b0)
+      fail($sformatf("slice %0d: pdl_valid %b without a chunk beat of a masked sector", s, pdl_valid[s]));
   endfunction
 
   function automatic void accept(int s);
@@ -1459,7 +1472,73 @@ module eca_tb;
       second = third;
     end
     wait_quiet();
+
+    for (int blocker = 0; blocker < NUM_SLICES; blocker++)
+      done_walk(blocker);
     check_registers_settled();
+  endtask
+
+  // Every entry is freed by a done of each slice in turn and taken at once by
+  // a new key, whose successor must then be deferred. Entry 0 stays BUSY on
+  // the blocker slice meanwhile, and its deferred descriptor holds the queue
+  // head, so the lower entries stay in use. Entry 0 itself is freed by the
+  // blocker slice as the walk drains.
+  task automatic done_walk(int blocker);
+    localparam int BATCH = 12;
+    eca_item lock;
+    eca_item head;
+    eca_item first[NUM_ENTRIES];
+    eca_item taker;
+    bit      retaken[NUM_ENTRIES];
+    int      remaining;
+    int      port;
+
+    lock = make_item(blocker, fresh_key(), 8'h00, 8'h00, -1, 1'b1);
+    send(lock);
+    wait_issued(lock);
+    head = make_item(blocker, lock.key, 8'h00);
+    send(head);
+    while (head.t_accept < 0)
+      @(posedge clk);
+    cycles(LOOKUP_WINDOW + 4);
+
+    for (int base = 1; base < NUM_ENTRIES; base += BATCH) begin
+      int top = base + BATCH < NUM_ENTRIES ? base + BATCH : NUM_ENTRIES;
+
+      // first descriptors take the entries in order, none finishing meanwhile
+      for (int e = base; e < top; e++) begin
+        port = (blocker + 1 + e % 3) % NUM_SLICES;
+        first[e] = make_item(port, fresh_key(), 8'h00);
+        retaken[e] = 1'b0;
+        send(first[e]);
+        wait_issued(first[e]);
+      end
+
+      // each freed entry is taken before its slice finishes another chunk
+      remaining = top - base;
+      while (remaining > 0) begin
+        for (int e = base; e < top; e++)
+          if (!retaken[e] && first[e].t_done >= 0) begin
+            port = (blocker + 1 + (e + 1) % 3) % NUM_SLICES;
+            taker = make_item(port, fresh_key(), 8'h00);
+            send(taker);
+            wait_issued(taker);
+            send(make_item(port, taker.key, 8'h00));
+            retaken[e] = 1'b1;
+            remaining--;
+          end
+        @(posedge clk);
+      end
+    end
+
+    // drain
+    lock.hold = 1'b0;
+    wait_done(head);
+    taker = make_item(blocker, fresh_key(), 8'h00);
+    send(taker);
+    wait_issued(taker);
+    send(make_item(blocker, taker.key, 8'h00));
+    wait_quiet();
   endtask
 
   task automatic test_limits();
@@ -1554,17 +1633,19 @@ module eca_tb;
     check_registers_settled();
   endtask
 
-  // A release and a lookup hit on one entry in one cycle, on each of the
-  // first 24 tracker entries. The entries are allocated lowest first, so 24
-  // held descriptors take entries 0 to 23. Each gets its successor deferred,
-  // in the order in which the slices will finish them, and is then let go
-  // with its CRC beat held; the third descriptor of its key arrives just as
-  // the successor is released. Offset 3 puts that lookup into the release's
-  // cycle in the current pipeline; the conflicts run sweeps the whole window.
+  // A release and a lookup hit on one entry in one cycle, on every tracker
+  // entry. Entries are allocated lowest first, so 24 held descriptors take
+  // entries 0 to 23. Each gets its successor deferred, in the order in which
+  // the slices will finish them, and is then let go with its CRC beat held;
+  // the third descriptor of its key arrives just as the successor is
+  // released. Offset 3 puts that lookup into the release's cycle in the
+  // current pipeline; the conflicts run sweeps the whole window.
   task automatic entry_sweep();
     eca_item host[NUM_SLICES][6];
+    eca_item high[NUM_ENTRIES - 24];
+    eca_item lock;
     eca_item next;
-    int      release_cycle;
+    eca_item waiter;
     for (int n = 0; n < 6; n++)
       for (int s = 0; s < NUM_SLICES; s++) begin
         host[s][n] = make_item(s, fresh_key(), 8'h01, 8'h00, -1, 1'b1);
@@ -1580,20 +1661,62 @@ module eca_tb;
       end
     cycles(LOOKUP_WINDOW + 8);
     for (int n = 0; n < 6; n++)
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        hold_last[s] = 1'b1;
-        release_at[s] = FOREVER;
-        host[s][n].hold = 1'b0;
-        wait_crc_beat(host[s][n]);
-        release_cycle = cycle + 8;
-        next = make_item(s, host[s][n].key, 8'h00);
-        next.present_at = release_cycle + 3;
-        send(next);
-        release_at[s] = release_cycle;
-        wait_written(host[s][n]);
-        hold_last[s] = 1'b0;
-      end
+      for (int s = 0; s < NUM_SLICES; s++)
+        release_host(host[s][n]);
     wait_quiet();
+
+    // Entries 24 to 31. While their hosts are allocated, entry 0 stays BUSY
+    // on slice 0 and its deferred descriptor blocks the queue head, and
+    // entries 1 to 23 are HELD by keys whose next descriptors wait behind it.
+    // Once the block is let go those run on slice 0, which leaves the hosts'
+    // successors at the head.
+    lock = make_item(0, fresh_key(), 8'h00, 8'h00, -1, 1'b1);
+    send(lock);
+    wait_issued(lock);
+    send(make_item(0, lock.key, 8'h00));
+    for (int e = 1; e < 24; e++) begin
+      next = make_item(1 + e % 3, fresh_key(), 8'h00);
+      send(next);
+      wait_issued(next);
+      waiter = make_item(0, next.key, 8'h00);
+      send(waiter);
+    end
+    foreach (high[h]) begin
+      high[h] = make_item(1 + h % 3, fresh_key(), 8'h01, 8'h00, -1, 1'b1);
+      send(high[h]);
+      wait_issued(high[h]);
+    end
+    foreach (high[h]) begin
+      next = make_item(high[h].port, high[h].key, 8'h00);
+      send(next);
+      while (next.t_accept < 0)
+        @(posedge clk);
+    end
+    cycles(LOOKUP_WINDOW + 8);
+    lock.hold = 1'b0;
+    wait_done(waiter);
+    foreach (high[h])
+      release_host(high[h]);
+    wait_quiet();
+  endtask
+
+  // Lets a held descriptor go with its CRC beat held, and offers the next
+  // descriptor of its key so that its lookup meets the successor's release.
+  task automatic release_host(eca_item host);
+    eca_item third;
+    int      s = host.port;
+    int      release_cycle;
+    hold_last[s] = 1'b1;
+    release_at[s] = FOREVER;
+    host.hold = 1'b0;
+    wait_crc_beat(host);
+    release_cycle = cycle + 8;
+    third = make_item(s, host.key, 8'h00);
+    third.present_at = release_cycle + 3;
+    send(third);
+    release_at[s] = release_cycle;
+    wait_written(host);
+    hold_last[s] = 1'b0;
   endtask
 
   task automatic test_backpressure();
