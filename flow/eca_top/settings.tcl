@@ -55,7 +55,7 @@ set m6_pitch      5.4
 set m8_width      0.36
 set m8_pitch      1.08      ;# divides the slice row pitch and the slice strap pitch
 set m9_width      1.6
-set m9_pitch      10.8
+set m9_pitch      5.4       ;# from the top's 2.0% share of the drop, with each slice at 72 mW
 set stack_track_step  15      ;# one V6 and V7 stack every 15 M7 tracks
 set stack_track_phase 1       ;# never a NoC track
 
