@@ -57,7 +57,7 @@ CI_DIR := build/ci
 .PHONY: bench early-slice early-top
 
 bench:
-	$(SIGNOFF) run signoff/eca_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
+	$(SIGNOFF) run signoff/eca_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 early-slice: $(PNR_DIR)/eca_slice/9_check_placed.odb
 	$(SIGNOFF) run signoff/eca_slice.toml --early $(PNR_DIR)/eca_slice/8_place.def --out $(CI_DIR)/early_slice

@@ -139,6 +139,17 @@ Top
 The ordering protocol was model-checked before the tracker RTL was written
 (``model/``, run by ``make model``).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 7c307ef. The last changes before it each came
+from a check: the issue interface was narrowed to the fields a slice reads
+after the placed-design check found its key bits untimed, ``cpl_kind`` got a
+reset after the four-state reset check found it unknown, and the slice's
+internal assertions wait for the reset pin after the random-start bench run
+failed on them. A later RTL change needs a reason from a report, a review or
+a failing test.
+
 Clocks and resets
 -----------------
 
