@@ -14,3 +14,18 @@ eca_slice,setup_slack_ns,0.090678
 eca_slice,synth_cells,21013
 eca_slice,timed_endpoints,21765
 eca_slice,wire_length_um,220746
+eca_top,bench_chunk_cycles,261
+eca_top,bench_sector_latency,8
+eca_top,cell_area_um2,4528.53
+eca_top,core_area_um2,81939.5
+eca_top,die_area_um2,83193.7
+eca_top,excepted_endpoints,2200
+eca_top,exceptions,10
+eca_top,hold_slack_ns,0.009947
+eca_top,max_delays_ns,13.5
+eca_top,period_ns,1
+eca_top,power_mw,312.448
+eca_top,setup_slack_ns,0.030183
+eca_top,synth_cells,18845
+eca_top,timed_endpoints,34226
+eca_top,wire_length_um,529685
