@@ -37,7 +37,7 @@ Timing, DRC and the rest passed in the first run: setup +35.0 ps and hold
 port skew within their limits, 100% of lines and branches covered, every
 drawn mutant caught.
 
-Second run (679a05c)
+Second run (d456ace)
 --------------------
 
 ``make layouts`` rebuilt the slice's views and the top, and
