@@ -55,6 +55,29 @@ been routed.
      - 21,013 synthesized, 25,809 placed
      - 71.7% of the core, macros included
 
+   * - signoff-top-1
+     - 14af13e
+     - ``eca_top``
+     - routed, whole sign-off: SIGNOFF FAIL (crossings, IR drop)
+     - +35.0
+     - 0
+     - +10.4
+     - none at global route
+     - 0 router violations
+     - 18,900 synthesized, 29,384 placed
+     - 75.8% of the core, slices included
+   * - signoff-top-2
+     - d456ace
+     - ``eca_top``
+     - routed, whole sign-off: SIGNOFF PASS
+     - +30.2
+     - 0
+     - +9.9
+     - none at global route
+     - 0 router violations
+     - 18,845 synthesized, 28,774 placed
+     - 75.8% of the core, slices included
+
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
 tree at dc573c3, where only the Makefile's default for the slice's timing
@@ -78,3 +101,21 @@ cells' pins only, since the kit has no LVS deck.
 
 .. image:: eca_top_placed.png
    :width: 50%
+
+The top runs are recorded in ``2026-12-25-top-signoff.rst`` and the excerpt
+of the passing one in ``eca_top-signoff.txt``.
+
+Surviving mutants
+-----------------
+
+The sign-off draws at both levels catch every mutant. Two mutants of other
+draws (``--seed 2`` at the top and the slice's own draw) survive, and no test
+at the ports can fail them:
+
+* ``eca_sector_aligner.sv`` line 137, ``first_beat`` inverted in
+  ``reader_leaving``: a sector's first write waits until the reader has left
+  the bank. The full-mask chunk period rises from 261 to 264 cycles, which
+  the specification still allows.
+* Top entry 9, count reset at allocation stuck: a FREE entry's count is
+  always zero, and nothing can name a FREE entry, so the reset changes
+  nothing. The checker's proof stayed undecided.

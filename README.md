@@ -12,34 +12,55 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 
 <img src="runs/eca_top_placed.png" width="360" alt="Placed top: west column, 2x2 slice array, port strips">
 
-The design is not signed off. The slice is routed and passes its whole
-sign-off run (SIGNOFF PASS, run signoff-slice-1). The top is placed, and its
-clock tree, routing and whole sign-off run are the next work.
+Both levels are signed off: the routed slice and the routed top each give
+SIGNOFF PASS in a whole run of the sign-off command (runs signoff-slice-1
+and signoff-top-2), and the project's own checks pass on those layouts. The
+RTL is frozen at 7c307ef. The figures below rest on the SRAM's typical-only
+timing view and on the kit's decks as far as they go (see Open points).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 1.0 ns | routed slice setup +90.7 ps; placed top WNS +43.9 ps, ideal clocks | signoff-slice-1, 7c307ef; place-1, dc573c3 |
-| Hold at FF and SS, both modes | met | routed slice +9.3 ps; top not yet measured | signoff-slice-1, 7c307ef |
-| Chunk period per slice | 264 cycles or less | 261 cycles | bench run workload, 4fa9838 |
-| Sector-to-delta latency | 10 cycles or less | 8 cycles | bench run workload, 4fa9838 |
-| SLVT share | at most 28% per level | slice 0.8%, top 3.1% of cells | place-1 synthesis, dc573c3 |
-| Cells | slice about 27,000, top about 15,000, total about 123,000 | slice 21,013, top 18,878, total 102,930 | place-1 synthesis, dc573c3 |
-| Slice utilization | 52% of the placeable area | 52.7% at the floorplan, 61.1% placed | place-1, dc573c3 |
-| Top outline | about 4:3, channels 10 um or less | 332.6 x 250.0 um (1.33), channels 8.9 and 7.0 um | place-1, dc573c3 |
-| Withdrawn 256x128 SRAM | named in no netlist, LEF or DEF | none found under build/ | `make check-withdrawn` |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.67% VDD, 0.69% VSS; top not yet measured | signoff-slice-1, 7c307ef |
-| Clock skew at port registers | 5% of the period or 30 ps | slice 27.9 ps | signoff-slice-1, 7c307ef |
-| Coverage | 90% of lines and branches | 100% and 100% (slice) | signoff-slice-1, 7c307ef |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (top draw) | `make ci` on a clean clone of 18f9ce2 |
+| Core clock at SS, 0.63 V, 100 C with 5% OCV | 1.0 ns, setup and hold met in both modes at SS and FF | slice setup +90.7 ps, hold +9.3 ps; top setup +30.2 ps, hold +9.9 ps | signoff-slice-1 (7c307ef), signoff-top-2 (d456ace) |
+| Flat timing across the hierarchy | met | setup +30.2 ps (func SS), hold +9.3 ps (func FF) | `make flat-timing` on signoff-top-2 |
+| Chunk period per slice | 264 cycles or less | 261 cycles | bench run workload, signoff-top-2 |
+| Sector-to-delta latency | 10 cycles or less | 8 cycles | bench run workload, signoff-top-2 |
+| Static IR drop per rail | 3% in all, 1.0% slice, 2.0% top | slice 0.67% VDD, 0.69% VSS; top 1.89% VDD, 1.87% VSS; 2.58% in all | signoff-slice-1, signoff-top-2 |
+| Clock skew at port registers | 5% of the period or 30 ps | slice 27.9 ps, top 8.4 ps | signoff-slice-1, signoff-top-2 |
+| Clock insertion and skew | | slice 192 ps, skew 37 ps; top 336 ps, skew 16 ps | signoff-slice-1, signoff-top-2 |
+| SLVT share | at most 28% of cells per level | slice 0.2%, top 4.7% of the final netlists' cells | `scripts/cell_counts.tcl` on the signed-off netlists |
+| Cells | slice about 27,000, top about 15,000, total about 123,000 | synthesized slice 21,013, top 18,845, all levels 102,778 | signoff-top-2 |
+| Slice utilization | 52% of the placeable area | 52.7% at the floorplan | `make check-floorplan` on signoff-slice-1's layout |
+| Top outline | about 4:3, channels 10 um or less | 332.7 x 250.0 um (1.33), channels 8.9 and 7.0 um | signoff-top-2 |
+| NoC tracks | every third M7 track free | 1,733 tracks reserved, 0 violations | `make check-noc` on signoff-top-2 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff-slice-1, signoff-top-2 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (top draw) | signoff-top-2 |
+| Scan chains | at most 500 flops, one clock each | 24 slice chains of 199 to 200, 18 top chains of 300 to 357, all shift | `make scan-shift-slice scan-shift-top` |
+| Withdrawn 256x128 SRAM | named in no netlist, LEF or DEF | none in 583 files | `make check-withdrawn` |
 
-Figures of each run are in [runs/runs.rst](runs/runs.rst).
+Figures of each run are in [runs/runs.rst](runs/runs.rst) and
+[runs/signoff.csv](runs/signoff.csv).
 
 `NUM_PARITY` stays at 4, the planned value and the top of the accepted range
 of 2 to 4. The slice came out at 21,013 cells against about 27,000 in the
 plan, so 4 is the setting nearest the planned size. The total is 16% under
 the estimate, and nothing was added to reach it.
+
+## Open points
+
+- The SRAM has only a typical timing view (derated 10%) and no layout in the
+  kit, so SRAM paths, power and IR drop are estimates, and DRC and LVS treat
+  it as a black box.
+- ASAP7 has no LVS deck: sign-off traces metal and vias to the cells' pins.
+  Its DRC deck runs on a sample of windows, and markers in rules that stock
+  blocks also break are not judged.
+- Two mutants outside the sign-off draws survive with a written reason: one
+  changes only timing inside the allowed chunk period, the other resets a
+  count that is already zero (runs/runs.rst).
+- `make signoff` was run in its parts (layouts, each level's sign-off, each
+  project check) on the checkout of record; see runs/runs.rst for what ran
+  as one command from a clean clone.
 
 ## Layout
 
@@ -66,6 +87,8 @@ levels and the project's own checks, each with its refusal on a bad input.
 - `make synth` synthesizes both levels.
 - `make place` takes both levels through placement.
 - `make model` runs the protocol models (outside CI, about 5 minutes).
+- `make signoff` rebuilds both levels to GDS and runs the sign-off command
+  on each level and the project's own checks (outside CI, about an hour).
 
 The project needs the installed tools named in [tools/README.rst](tools/README.rst),
 the machine's `signoff` command (the project's sign-off), Verilator, Yosys,
