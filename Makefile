@@ -102,7 +102,7 @@ sim: $(BENCH_DIR)/Veca_tb
 # failed, so one pass shows every miss; the target fails if any did.
 SIGNOFF_DIR := build/signoff_all
 PROJECT_CHECKS := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-shift-slice scan-shift-top \
-  flat-timing flat-timing-refuses check-noc check-noc-refuses
+  flat-timing flat-timing-refuses check-noc check-noc-refuses clock-trees clock-trees-refuses
 
 .PHONY: signoff layouts
 layouts:

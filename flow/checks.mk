@@ -80,3 +80,22 @@ check-noc-refuses: $(NOC_SCRIPTS) tests/cases/noc_wire_moved.tcl
 	! scripts/check_noc_tracks.tcl $(NOC_DIR)_refuses/14_final.def >$(NOC_DIR)_refuses/check.log 2>&1
 	grep -E '^NoC tracks: FAIL, [0-9]+ shapes? on reserved tracks' $(NOC_DIR)_refuses/check.log
 	grep -F "  signal $$(cut -d: -f1 $(NOC_DIR)_refuses/edit.log) " $(NOC_DIR)_refuses/check.log
+
+# CLOCK TREES
+# Insertion delay and skew of the core clock at each level's own registers,
+# at the slow corner, held to 5% of the period.
+CLOCK_DIR := build/checks/clock_tree
+clock_tree = mkdir -p $(CLOCK_DIR) && CLOCK_LEVEL=$(1) CLOCK_LAYOUT_DIR=$(PNR_DIR)/$(1) CLOCK_SKEW_LIMIT_PS=$(2) \
+  SDC_FILE=constraints/$(1).sdc SLICE_LEF=$(PNR_DIR)/eca_slice/views/eca_slice.lef \
+  SLICE_SLOW_LIB=$(PNR_DIR)/eca_slice/views/eca_slice_SS.lib PORT_DRIVERS=0 \
+  openroad -exit scripts/clock_tree.tcl >$(CLOCK_DIR)/$(1)$(3).log 2>&1; \
+  status=$$?; grep '^clock tree' $(CLOCK_DIR)/$(1)$(3).log || tail -5 $(CLOCK_DIR)/$(1)$(3).log
+
+.PHONY: clock-trees clock-trees-refuses
+clock-trees:
+	$(call clock_tree,eca_slice,50,); test $$status -eq 0
+	$(call clock_tree,eca_top,50,); test $$status -eq 0
+
+# A limit of 1 ps must be refused.
+clock-trees-refuses:
+	$(call clock_tree,eca_slice,1,_refuses); test $$status -eq 1

@@ -28,7 +28,7 @@ timing view and on the kit's decks as far as they go (see Open points).
 | Sector-to-delta latency | 10 cycles or less | 8 cycles | bench run workload, signoff-top-2 |
 | Static IR drop per rail | 3% in all, 1.0% slice, 2.0% top | slice 0.67% VDD, 0.69% VSS; top 1.89% VDD, 1.87% VSS; 2.58% in all | signoff-slice-1, signoff-top-2 |
 | Clock skew at port registers | 5% of the period or 30 ps | slice 27.9 ps, top 8.4 ps | signoff-slice-1, signoff-top-2 |
-| Clock insertion and skew | | slice 192 ps, skew 37 ps; top 336 ps, skew 16 ps | signoff-slice-1, signoff-top-2 |
+| Clock insertion and skew at SS | skew within 5% of the period | slice 171 to 211 ps, skew 39.8 ps; top 337 to 351 ps, skew 13.8 ps | `make clock-trees` on signoff-top-2 |
 | SLVT share | at most 28% of cells per level | slice 0.2%, top 4.7% of the final netlists' cells | `scripts/cell_counts.tcl` on the signed-off netlists |
 | Cells | slice about 27,000, top about 15,000, total about 123,000 | synthesized slice 21,013, top 18,845, all levels 102,778 | signoff-top-2 |
 | Slice utilization | 52% of the placeable area | 52.7% at the floorplan | `make check-floorplan` on signoff-slice-1's layout |
