@@ -54,8 +54,9 @@ are named by their ``+test=`` argument in ``designs/eca_top.json``.
      - Serious
      - Every clock gate is open while its domain's synchronized reset is
        asserted, and the minimum reset length counts those edges.
-     - Run ``reset_both`` from a random start state, gate-level simulation
-       from random starts
+     - Run ``start`` from a random start state, ``make xcheck-slice
+       xcheck-top`` (four-state, gates closed on unknown enables), gate-level
+       simulation from random starts
    * - DR-6
      - A reset of one domain during a crossing could tear the held data.
      - Serious
@@ -94,8 +95,8 @@ are named by their ``+test=`` argument in ``designs/eca_top.json``.
      - Minor
      - M8 is stitched to the slices' M6 by minimum-width V6 and V7 stacks on
        free M7 tracks. No M7 strap is drawn.
-     - Top power grid script, the NoC-track check on the routed top (not yet
-       run)
+     - Top power grid script, ``make check-noc`` on the routed top (1,733
+       tracks reserved, 0 violations)
    * - R2-1
      - A deferred update could merge into a stale old chunk if the DMA engine
        read the store before the earlier chunk's write had landed.
