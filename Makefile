@@ -7,7 +7,7 @@ SLICE_LIB ?= $(or $(PNR_DIR),build/pnr)/eca_slice/views/eca_slice_SS.lib
 
 include tools/tools.mk
 include tools/pnr.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/sims.mk
 include model/model.mk
 include flow/layout.mk
