@@ -12,7 +12,7 @@ design_clocks = $(shell python3 -c 'import json, sys; print(", ".join(clock["por
 
 # $(1) check, $(2) top, $(3) RTL files, $(4) further options
 define equiv_reference
-$(EQUIV_DIR)/$(1)/in/reference.v: tools/eqcheck.mk designs/$(2).json $(3) | $(PLATFORM_DIR)/config.mk
+$(EQUIV_DIR)/$(1)/in/reference.v: tools/equiv.mk designs/$(2).json $(3) | $(PLATFORM_DIR)/config.mk
 	@mkdir -p $$(@D)
 	@echo "$(GATESYN) ref --top $(2) $(4) -o $$@"
 	@$(GATESYN) ref --top $(2) $$(foreach lib,$$(equiv_liberty),--lib $$(lib)) $(4) \
