@@ -119,3 +119,15 @@ at the ports can fail them:
 * Top entry 9, count reset at allocation stuck: a FREE entry's count is
   always zero, and nothing can name a FREE entry, so the reset changes
   nothing. The checker's proof stayed undecided.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a fresh clone of cd9b4fe, with an empty HOME, rebuilt
+both levels from synthesis to GDS and ran the sign-off command on each
+level and the project's own checks in 32 min 48 s. Both levels gave SIGNOFF
+PASS, and the record check found every figure within 2% of
+``runs/signoff.csv``. Every project check passed: withdrawn shape, floorplan,
+four-state reset at both levels, scan shift at both levels, flat timing and
+the NoC tracks, each with its refusal where it has one. The clock-tree check
+was added after that clone and ran on its own on the same layouts.

@@ -58,9 +58,9 @@ the estimate, and nothing was added to reach it.
 - Two mutants outside the sign-off draws survive with a written reason: one
   changes only timing inside the allowed chunk period, the other resets a
   count that is already zero (runs/runs.rst).
-- `make signoff` was run in its parts (layouts, each level's sign-off, each
-  project check) on the checkout of record; see runs/runs.rst for what ran
-  as one command from a clean clone.
+- `make signoff` ran as one command on a clean clone of cd9b4fe (32 min 48 s):
+  both levels SIGNOFF PASS, the record within 2%, every project check passed
+  (runs/runs.rst). The clock-tree check came after that clone.
 
 ## Layout
 
