@@ -100,7 +100,8 @@ check-placed-refuses: $(SLICE_PLACED_ODB) $(PNR_COMMON) flow/check_placed.tcl \
 # The slice goes on from its checked placement through the clock tree and
 # routing to its final database, each stage from the one before it.
 SLICE_DIR := $(PNR_DIR)/eca_slice
-SLICE_ROUTE_STAGES := 10_cts 11_global_route 12_detail_route 13_fill 14_final
+SLICE_ROUTE_STAGES := 10_cts 11_global_route 12_detail_route 13_eco 14_fill 15_final
+SLICE_FINAL := $(SLICE_DIR)/15_final
 
 $(foreach stage,$(SLICE_ROUTE_STAGES),$(SLICE_DIR)/$(stage).odb): $(SLICE_DIR)/%.odb: \
     $(PNR_COMMON) flow/corners.tcl flow/eca_slice/settings.tcl | $(PLATFORM_DIR)/config.mk
@@ -127,8 +128,8 @@ GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
   asap7sc7p5t_28_SL_220121a.gds)
 
-$(SLICE_GDS): $(SLICE_DIR)/14_final.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(SLICE_DIR)/14_final.def --top eca_slice \
+$(SLICE_GDS): $(SLICE_DIR)/15_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(SLICE_DIR)/15_final.def --top eca_slice \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
 	  --allow-empty 'fakeram_.*' --out $@ >$(SLICE_DIR)/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/gds.log; exit 1; }
 
@@ -143,14 +144,14 @@ define slice_view
 	  || { tail -30 $(@D)/$(1).log; rm -f $@; exit 1; }
 endef
 
-$(SLICE_VIEW_DIR)/eca_slice.lef: $(SLICE_DIR)/14_final.odb $(PNR_COMMON) flow/views.tcl
+$(SLICE_VIEW_DIR)/eca_slice.lef: $(SLICE_DIR)/15_final.odb $(PNR_COMMON) flow/views.tcl
 	$(call slice_view,LEF)
 
-$(SLICE_VIEW_DIR)/eca_slice_%.lib: $(SLICE_DIR)/14_final.odb $(PNR_COMMON) flow/views.tcl
+$(SLICE_VIEW_DIR)/eca_slice_%.lib: $(SLICE_DIR)/15_final.odb $(PNR_COMMON) flow/views.tcl
 	$(call slice_view,$*)
 
 .PHONY: route-slice gds-slice views-slice
-route-slice: $(SLICE_DIR)/14_final.odb
+route-slice: $(SLICE_DIR)/15_final.odb
 gds-slice: $(SLICE_GDS)
 views-slice: $(SLICE_ROUTED_VIEWS)
 
@@ -158,7 +159,8 @@ views-slice: $(SLICE_ROUTED_VIEWS)
 # The top goes on from its checked placement like the slice. From the clock
 # tree on it times the slices by the view of each corner.
 TOP_DIR := $(PNR_DIR)/eca_top
-TOP_ROUTE_STAGES := 10_cts 11_global_route 12_detail_route 13_fill 14_final
+TOP_ROUTE_STAGES := 10_cts 11_global_route 12_detail_route 13_eco 14_fill 15_final
+TOP_FINAL := $(TOP_DIR)/15_final
 
 # laypnr's repairs also buffer the nets into and over hardened blocks
 # against crosstalk, which no sign-off limit asks for. At the top that took
@@ -188,11 +190,11 @@ $(eval $(top_route_order))
 # abstract.
 TOP_GDS := $(TOP_DIR)/eca_top.gds
 
-$(TOP_GDS): $(TOP_DIR)/14_final.odb $(SLICE_GDS) $(SLICE_LEF) flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(TOP_DIR)/14_final.def --top eca_top \
+$(TOP_GDS): $(TOP_DIR)/15_final.odb $(SLICE_GDS) $(SLICE_LEF) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(TOP_DIR)/15_final.def --top eca_top \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) $(SLICE_LEF) --gds $(GDS_CELLS) $(SLICE_GDS) \
 	  --allow-empty 'fakeram_.*' --out $@ >$(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 
 .PHONY: route-top gds-top
-route-top: $(TOP_DIR)/14_final.odb
+route-top: $(TOP_DIR)/15_final.odb
 gds-top: $(TOP_GDS)
