@@ -54,8 +54,8 @@ flat-timing-refuses: $(FLAT_SCRIPTS)
 	rm -rf $(FLAT_REFUSE_DIR)
 	mkdir -p $(FLAT_REFUSE_DIR)
 	sed -E 's/^ BUF[^ ]+ ([^ ]+) \(\.A\(chk_ready\),$$/ $(FLAT_SLOW_CELL) \1 (.A(chk_ready),/' \
-	  $(SLICE_LAYOUT_DIR)/14_final.v >$(FLAT_REFUSE_DIR)/eca_slice.v
-	test $$(diff $(SLICE_LAYOUT_DIR)/14_final.v $(FLAT_REFUSE_DIR)/eca_slice.v | grep -c '^>') -eq 1
+	  $(SLICE_LAYOUT_DIR)/15_final.v >$(FLAT_REFUSE_DIR)/eca_slice.v
+	test $$(diff $(SLICE_LAYOUT_DIR)/15_final.v $(FLAT_REFUSE_DIR)/eca_slice.v | grep -c '^>') -eq 1
 	$(call flat_session,$(FLAT_REFUSE_DIR),func,SS,flow,SLICE_NETLIST=$(FLAT_REFUSE_DIR)/eca_slice.v)
 	! scripts/flat_timing_summary.tcl $(FLAT_REFUSE_DIR)/func/SS/result.tsv >$(FLAT_REFUSE_DIR)/summary.txt
 	grep -E '^Flat timing: FAIL, setup -' $(FLAT_REFUSE_DIR)/summary.txt
@@ -67,7 +67,7 @@ NOC_SCRIPTS := scripts/check_noc_tracks.tcl flow/eca_top/settings.tcl flow/platf
 
 check-noc: $(NOC_SCRIPTS)
 	mkdir -p $(NOC_DIR)
-	scripts/check_noc_tracks.tcl $(TOP_LAYOUT_DIR)/14_final.def >$(NOC_DIR)/check.log 2>&1; \
+	scripts/check_noc_tracks.tcl $(TOP_LAYOUT_DIR)/15_final.def >$(NOC_DIR)/check.log 2>&1; \
 	  status=$$?; grep '^NoC tracks:' $(NOC_DIR)/check.log || tail -5 $(NOC_DIR)/check.log; exit $$status
 
 # The check must refuse a copy of the routed top with one M7 wire moved onto
@@ -75,9 +75,9 @@ check-noc: $(NOC_SCRIPTS)
 check-noc-refuses: $(NOC_SCRIPTS) tests/cases/noc_wire_moved.tcl
 	rm -rf $(NOC_DIR)_refuses
 	mkdir -p $(NOC_DIR)_refuses
-	tests/cases/noc_wire_moved.tcl $(TOP_LAYOUT_DIR)/14_final.def $(NOC_DIR)_refuses/14_final.def \
+	tests/cases/noc_wire_moved.tcl $(TOP_LAYOUT_DIR)/15_final.def $(NOC_DIR)_refuses/15_final.def \
 	  >$(NOC_DIR)_refuses/edit.log
-	! scripts/check_noc_tracks.tcl $(NOC_DIR)_refuses/14_final.def >$(NOC_DIR)_refuses/check.log 2>&1
+	! scripts/check_noc_tracks.tcl $(NOC_DIR)_refuses/15_final.def >$(NOC_DIR)_refuses/check.log 2>&1
 	grep -E '^NoC tracks: FAIL, [0-9]+ shapes? on reserved tracks' $(NOC_DIR)_refuses/check.log
 	grep -F "  signal $$(cut -d: -f1 $(NOC_DIR)_refuses/edit.log) " $(NOC_DIR)_refuses/check.log
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_corners_stage 12_detail_route
+read_corners_stage 13_eco
 
 # FILLER CELLS
 # Decap cells went in before routing. Filler cells close the gaps of up to
@@ -23,4 +23,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Fill: $fillers filler cells, $decaps decap cells"
 
-write_stage 13_fill
+write_stage 14_fill

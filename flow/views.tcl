@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # corner (VIEW=SS, TT or FF). With several corners loaded, every view would
 # take the slow corner's clock-to-output, which hides hold misses at the top.
 set view $::env(VIEW)
-set stage 14_final
+set stage 15_final
 set views $results/views
 
 # LAYOUT VIEW

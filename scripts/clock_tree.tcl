@@ -17,11 +17,11 @@ if {$level eq "eca_top"} {
   read_lef $::env(SLICE_LEF)
   read_liberty $::env(SLICE_SLOW_LIB)
 }
-read_def $layout/14_final.def
+read_def $layout/15_final.def
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $layout/14_final.spef
+read_spef $layout/15_final.spef
 set_propagated_clock [all_clocks]
 
 # INSERTION DELAY AND SKEW

@@ -15,7 +15,7 @@ file mkdir $reports $::env(FLAT_DIR)/liberty
 # flow extracts one SPEF for every corner, because the kit has one set of
 # extraction rules.
 proc level_views {level layout_dir} {
-  set def $layout_dir/14_final.def
+  set def $layout_dir/15_final.def
   set signoff_dir $::env(SIGNOFF_OUT)/$level
   set netlist $signoff_dir/layout/final.v
   set spef $signoff_dir/parasitics/$::corner.spef
@@ -34,7 +34,7 @@ proc level_views {level layout_dir} {
       }
     }
   }
-  return [list "flow SPEF" $layout_dir/14_final.v $layout_dir/14_final.spef]
+  return [list "flow SPEF" $layout_dir/15_final.v $layout_dir/15_final.spef]
 }
 
 lassign [level_views eca_top $::env(TOP_LAYOUT_DIR)] top_source top_netlist top_spef

@@ -4,26 +4,26 @@ source [file join [file dirname [info script]] .. corners.tcl]
 lappend slow_libs {*}$::env(BLOCK_SLOW_LIBS)
 lappend fast_libs {*}$::env(BLOCK_FAST_LIBS)
 
-read_corners_stage 13_fill
+read_corners_stage 14_fill
 set ::clock_tree_built 1
 
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches.
-write_stage 14_final
-write_verilog $results/14_final.v
+write_stage 15_final
+write_verilog $results/15_final.v
 
 # FINAL CHECKS
 check_placement
-drt::check_drc -output_file $results/14_final_drc.rpt
-puts "Router violations: [count_violations $results/14_final_drc.rpt]"
-puts "Antenna violations: [check_antennas -report_file $results/14_final_antenna.rpt]"
+drt::check_drc -output_file $results/15_final_drc.rpt
+puts "Router violations: [count_violations $results/15_final_drc.rpt]"
+puts "Antenna violations: [check_antennas -report_file $results/15_final_antenna.rpt]"
 
 # FINAL TIMING
-read_extracted_parasitics $results/14_final.spef
+read_extracted_parasitics $results/15_final.spef
 read_constraints
-report_stage 14_final
-report_checks -path_delay max -scenes func_slow -digits 1 -fields {slew cap} > $results/14_final_setup.rpt
-report_checks -path_delay min -scenes {func_fast shift_fast} -digits 1 -fields {slew cap} > $results/14_final_hold.rpt
+report_stage 15_final
+report_checks -path_delay max -scenes func_slow -digits 1 -fields {slew cap} > $results/15_final_setup.rpt
+report_checks -path_delay min -scenes {func_fast shift_fast} -digits 1 -fields {slew cap} > $results/15_final_hold.rpt
 
 # CLOCKS AT THE SLICES
 # Latency and skew with the tree inside the slices as their views give it,
