@@ -25,3 +25,17 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 52% utilization, held from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 14000
+
+# throughput and sector-to-delta latency from the workload run
+[[goal]]
+figure = "bench_chunk_cycles"
+max = 264
+
+[[goal]]
+figure = "bench_sector_latency"
+max = 10

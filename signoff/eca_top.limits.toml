@@ -85,3 +85,8 @@ max = 264
 [[goal]]
 figure = "bench_sector_latency"
 max = 10
+
+# outline: 2x2 slices, channels of 10 um at most, 4:3, held from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 83200
