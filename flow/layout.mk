@@ -12,9 +12,31 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/image.tcl
 	  $(OPENROAD) -exit flow/image.tcl >$(@D)/$(notdir $*).image.log 2>&1 \
 	  || { tail -20 $(@D)/$(notdir $*).image.log; exit 1; }
 
+# Routed pictures without the supply mesh, and a close-up of the top's M7
+# crossings where the NoC tracks pass the corner of u_slice0.
+PICTURE_DIR := $(PNR_DIR)/pictures
+picture_env = DESIGN_NAME=$(1) RESULTS_DIR=$(PNR_DIR)/$(1) IMAGE_STAGE=15_final IMAGE_SUPPLY=0 \
+  BLOCK_LEFS=$(PNR_DIR)/eca_slice/views/eca_slice.lef QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@
+
+$(PICTURE_DIR)/eca_top_routed.png: $(PNR_DIR)/eca_top/15_final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	$(call picture_env,eca_top) IMAGE_LAYERS="M1 M2 M3 M4 M5 M6" IMAGE_RESOLUTION=0.45 \
+	  $(OPENROAD) -exit flow/image.tcl >$@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(PICTURE_DIR)/eca_slice_routed.png: $(PNR_DIR)/eca_slice/15_final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	$(call picture_env,eca_slice) IMAGE_LAYERS="M1 M2 M3 M4 M5 M6" IMAGE_RESOLUTION=0.3 \
+	  $(OPENROAD) -exit flow/image.tcl >$@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(PICTURE_DIR)/eca_top_crossings.png: $(PNR_DIR)/eca_top/15_final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	$(call picture_env,eca_top) IMAGE_LAYERS=M7 IMAGE_RESOLUTION=0.015 IMAGE_AREA="184 117 196 126" \
+	  $(OPENROAD) -exit flow/image.tcl >$@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
 .PHONY: pictures
 pictures: $(PNR_DIR)/eca_slice/4_power.png $(PNR_DIR)/eca_slice/8_place.png \
-          $(PNR_DIR)/eca_top/4_power.png $(PNR_DIR)/eca_top/8_place.png
+          $(PNR_DIR)/eca_top/4_power.png $(PNR_DIR)/eca_top/8_place.png \
+          $(addprefix $(PICTURE_DIR)/,eca_top_routed.png eca_slice_routed.png eca_top_crossings.png)
 
 # FLOORPLAN CHECK
 .PHONY: check-floorplan check-floorplan-refuses

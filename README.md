@@ -10,7 +10,7 @@ from overlapping with a 32-entry conflict tracker and a 256-deep deferred
 queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 34 SRAM macros (`fakeram_256x64`).
 
-<img src="runs/eca_top_placed.png" width="360" alt="Placed top: west column, 2x2 slice array, port strips">
+<img src="runs/eca_top_routed.png" width="400" alt="Routed top up to M6, supply mesh hidden: west column, 2x2 slice array, crossing buffers in the channels, port strips">
 
 Both levels are signed off: the routed slice and the routed top each give
 SIGNOFF PASS in a whole run of the sign-off command (runs signoff-slice-1
