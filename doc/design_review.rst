@@ -74,8 +74,8 @@ are named by their ``+test=`` argument in ``designs/eca_top.json``.
    * - DR-8
      - An output skid of pipeline depth cost a third of the slice's area.
      - Serious
-     - Registered stall, a one-beat skid, and a stalled read repeats its
-       address.
+     - Registered stall, a two-beat output skid (R3-1), and a stalled read
+       repeats its address.
      - Run ``backpressure``, slice cell count at synthesis
    * - DR-9
      - Reading sector k and writing sector k+2 shared a bank with no spare
@@ -160,13 +160,12 @@ are named by their ``+test=`` argument in ``designs/eca_top.json``.
        extended to this stage.
      - Run ``conflicts`` (two ports, one key, one cycle)
    * - R3-1
-     - Found while registering the stall, and not yet reviewed by anyone
-       outside the design. The stall sees a falling
-       ready one cycle late, and the read address runs one cycle ahead of
+     - Found while registering the stall. The stall sees a falling ready one
+       cycle late, and the read address runs one cycle ahead of
        the stall, so two beats advance after the ready falls. A one-beat skid
        loses the second beat.
      - Serious
-     - The output skid holds two beats (650 flops more than one). One entry
-       with a more cautious stall halved the rate (385.5 cycles a chunk).
+     - The output skid holds two beats (650 flops more than one). A one-beat
+       skid with a stall that assumes two edges ran at 385.5 cycles a chunk.
      - Run ``backpressure`` (one-cycle drops at each offset around every
        sector boundary, long stalls)

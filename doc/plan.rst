@@ -108,9 +108,14 @@ its CRC verdict.
 Backpressure
 ~~~~~~~~~~~~
 
-``chk_ready`` and ``pdl_ready`` are registered at the port. The registered stall
-holds every stage from the SRAM output register to the output register by its
-enable. The read address runs one cycle ahead of the stall, so two beats
+``chk_ready`` and ``pdl_ready`` are registered at the port, and the registered
+stall holds every stage from the SRAM output register to the skid by its
+enable. The output register itself is refilled on the live readies: its
+refill, the enables of its clock gates and the ``chk_valid`` flop take
+``chk_ready`` and ``pdl_ready`` in the cycle they arrive, so that the next beat
+follows an accepted one without a gap. That path runs from the north input
+pins through the refill logic to the gates' enable pins, within the 500 ps
+input budget. The read address runs one cycle ahead of the stall, so two beats
 advance after a ready falls, and a two-beat skid at the output takes them. A
 stalled read repeats its address, because the SRAM model's output is unknown
 after a cycle without a read. The output buffering is the output register and
