@@ -101,6 +101,7 @@ sim: $(BENCH_DIR)/Veca_tb
 # level and the project's own checks. Each part runs even when one before it
 # failed, so one pass shows every miss; the target fails if any did.
 SIGNOFF_DIR := build/signoff_all
+SIGNOFF_FLAGS ?=                  # --record renews runs/signoff.csv, --release applies the release bars
 PROJECT_CHECKS := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-shift-slice scan-shift-top \
   flat-timing flat-timing-refuses check-noc check-noc-refuses clock-trees clock-trees-refuses
 
@@ -111,8 +112,8 @@ layouts:
 signoff: layouts
 	mkdir -p $(SIGNOFF_DIR)
 	set -o pipefail; status=0; \
-	$(SIGNOFF) run signoff/eca_slice.toml | tee $(SIGNOFF_DIR)/eca_slice.log || status=1; \
-	$(SIGNOFF) run signoff/eca_top.toml | tee $(SIGNOFF_DIR)/eca_top.log || status=1; \
+	$(SIGNOFF) run signoff/eca_slice.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_slice.log || status=1; \
+	$(SIGNOFF) run signoff/eca_top.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_top.log || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check >$(SIGNOFF_DIR)/$$check.log 2>&1 && echo "PASS  $$check" || { echo "FAIL  $$check"; status=1; }; \
 	done; \
