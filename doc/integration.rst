@@ -21,7 +21,7 @@ Outline
 =============  ===============================================  ==================================
 Item           Figure                                           Set by
 =============  ===============================================  ==================================
-Outline        332.748 x 250.020 um (1.331, wider than tall)    ``flow/eca_top/floorplan.tcl``
+Outline        332.748 x 250.020 um (1.331 for 4:3)             ``flow/eca_top/floorplan.tcl``
 Core           1.08 um inside the outline on every side         ``core_margin``, top settings
 Slice          132.948 x 105.300 um, four in R0                 ``flow/eca_slice/floorplan.tcl``
 Signal layers  M2 to M7 in the top, M2 to M6 in the slices      ``signal_layers`` of each level
