@@ -10,8 +10,9 @@ and four parity-delta lanes. The shared top (``eca_top``) orders descriptors so
 that two updates of one chunk never overlap, and holds the AHB-Lite register
 block. The block is built on ASAP7 at 1.0 GHz.
 
-What is seen at the ports and registers is specified in ``doc/interface.rst``.
-This note covers how the block is built and sized.
+What is seen at the ports and registers is specified in the interface
+specification (Njombe-ECA interface). This note covers how the block is built
+and sized.
 
 Throughput
 ----------

@@ -8,7 +8,7 @@ ideal clocks and placement parasitics. Runs 0 to 5 used the RTL as first
 committed. Runs B to 10 used a working copy of the slice with its issue
 handshake and output stage partly reworked (20,970 cells), so their figures
 are not tied to a commit. The figures of record come from the run on the
-committed RTL in ``runs/runs.rst``.
+committed RTL in the run table (Runs).
 
 .. list-table::
    :header-rows: 1

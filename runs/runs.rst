@@ -83,8 +83,8 @@ synth-slice place-slice slice-views synth-top place-top`` with the working
 tree at dc573c3, where only the Makefile's default for the slice's timing
 view and the routing rules of the slice were uncommitted. Both levels passed
 the placed-design check (no unconstrained endpoint, no unmatched query, legal
-macros, supplies connected). The development runs before it are in
-``2026-12-25-placement-timing.rst``.
+macros, supplies connected). The development runs before it are in the
+record "Placement timing of the trial netlist".
 
 signoff-slice-1 ran ``make route-slice gds-slice views-slice`` and then
 ``signoff run signoff/eca_slice.toml --record`` on 7c307ef, with the bench's
@@ -102,8 +102,8 @@ cells' pins only, since the kit has no LVS deck.
 .. image:: eca_top_placed.png
    :width: 50%
 
-The top runs are recorded in ``2026-12-25-top-signoff.rst`` and the excerpt
-of the passing one in ``eca_top-signoff.txt``.
+The top runs are recorded in "First whole sign-off of the top", and the
+excerpt of the passing one is kept beside it.
 
 Surviving mutants
 -----------------
