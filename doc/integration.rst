@@ -277,7 +277,8 @@ period of the capturing clock, with ``set_false_path -hold``. No clock group
 or blanket false path is used. The crossing check of the sign-off passed all
 8 of its items on signoff-top-2.
 
-The chip must not assume:
+The chip must not assume any of the following (the bounds are those of the
+interface specification, section Registers):
 
 * any phase or frequency relation between ``clk`` and ``hclk``.
 * that a CONFIG write acts at once. It reaches the ``dsc_`` ports within 30 ns
@@ -286,9 +287,6 @@ The chip must not assume:
   most 40 ns before its data phase.
 * that a read completes without wait states after either reset. It is held
   until the first snapshot after that reset has arrived.
-
-The 30 ns and 40 ns bounds are those of the interface specification, section
-Registers.
 
 Scan
 ----
@@ -335,7 +333,6 @@ Inside the block the floorplan scripts set these keep-outs:
 * In each slice, a 6 um placement blockage between the two columns of each
   SRAM cluster, which carries the outer column's pins (``macro_channel`` in
   ``flow/eca_slice/settings.tcl``).
-* The NoC obstructions on M7 over the whole outline.
 * 1,820 fixed buffers, one for each stream net that crosses the other slice
   row, which the repairs leave alone (``flow/eca_top/pins.tcl``).
 
@@ -347,20 +344,27 @@ and the supply connections above.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of each level under ``build/handoff/``,
-with a manifest of every file.
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
+from the final layouts and the last whole sign-off run, with a manifest that
+lists every file and its checksum. ``make handoff-check`` then reads the top's
+views back in a fresh timing session and compares the worst slack with that
+sign-off run.
 
-=====================  ===================================  =======================================================
-View                   ``eca_slice``                        ``eca_top``
-=====================  ===================================  =======================================================
-GDS                    yes                                  yes, with the slice layout merged in
-LEF abstract           yes                                  yes, NoC tracks open on M7, supply pins on M8 and M9
-Liberty, functional    SS, TT, FF                           SS, TT, FF
-Netlist                with and without supplies            with and without supplies
-SPEF                   yes                                  yes
-SDC, standalone        one per mode (func, shift)           one per mode (func, shift)
-Reports                IR drop and timing, last sign-off    IR drop and timing, last sign-off
-=====================  ===================================  =======================================================
+==============  ==============================================================================
+View            Contents
+==============  ==============================================================================
+GDS             both levels, the top merged with the slice GDS
+LEF abstract    slice as the top was laid out with, top with every third M7 track open and
+                ``VDD`` and ``VSS`` pins on M8 and M9
+Liberty         SS, TT and FF, functional clocks, ``test_mode`` at 0 and ``scan_en`` free
+Netlist         one without taps, fillers, decaps and supplies, one for LVS with every cell
+                and its supply connections
+SPEF            extracted from the final DEF as in the sign-off
+SDC             standalone, one per mode and corner, with the port budgets counted from a
+                reference pin chosen by that corner's clock arrivals
+Reports         the sign-off report, the IR-drop voltage and current maps, and the timing
+                reports of each mode and corner
+==============  ==============================================================================
 
 SRAM model
 ----------
