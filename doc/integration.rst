@@ -7,13 +7,13 @@ the host DMA engine and the NoC and contains four identical hardened slices
 dispatch, the 32-entry conflict tracker, the 256-deep deferred queue and the
 AHB-Lite register block. It is built on ASAP7 for a 1.0 GHz core clock
 (``clk``) and a 400 MHz AHB clock (``hclk``). What is seen at the ports and
-registers is specified in the interface specification, and how the block is
-built is in the plan.
+registers is specified in the interface specification (Njombe-ECA interface),
+and how the block is built in the plan (Njombe-ECA design plan).
 
 Both levels are signed off on their routed layouts, the slice in run
 signoff-slice-1 (commit 7c307ef) and the top in run signoff-top-2 (commit
 d456ace), and ``make signoff`` on a clean clone of cd9b4fe passed again (the
-run table). Figures below come from those runs unless another source is named.
+run table, Runs). Figures below come from those runs unless another source is named.
 
 Outline
 -------
@@ -405,6 +405,6 @@ project's own checks. On a clean clone of cd9b4fe it took 32 min 48 s.
 ``make handoff`` then writes the views above from those layouts.
 
 The tools, their versions and which one runs each step are listed in the tool
-notes in ``tools/``, section Which tool runs each step. The open tools are
+notes (Tools) in ``tools/``, section Which tool runs each step. The open tools are
 Yosys, OpenROAD, KLayout and Verilator, with the ORFS ASAP7 platform in
 ``$FLOW_HOME`` and the machine's ``signoff`` command.
