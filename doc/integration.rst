@@ -314,7 +314,7 @@ In functional use the chip must hold ``scan_en`` and ``test_mode`` at 0.
 synchronizers, and ``scan_en`` at 1 opens every clock gate and shifts every
 chain, so a glitch on either disturbs a running block. The constraints set
 both by case analysis, to 0 in the functional mode and to 1 in the shift
-mode, and the slice's timing views hold ``test_mode`` at 0. In the shift mode
+mode, and the Liberty views hold ``test_mode`` at 0. In the shift mode
 ``rst_n`` and ``hresetn`` are timed as inputs with 450 ps budgets on their own
 clocks.
 
@@ -404,7 +404,7 @@ slice's views, and runs the sign-off command on each level and then the
 project's own checks. On a clean clone of cd9b4fe it took 32 min 48 s.
 ``make handoff`` then writes the views above from those layouts.
 
-The tools, their versions and which one runs each step are listed in the tool
-notes (Tools) in ``tools/``, section Which tool runs each step. The open tools are
-Yosys, OpenROAD, KLayout and Verilator, with the ORFS ASAP7 platform in
-``$FLOW_HOME`` and the machine's ``signoff`` command.
+The tools, their versions and which one runs each step are listed in the
+tool notes (Tools) in ``tools/``, section Which tool runs each step. The open
+tools are Yosys, OpenROAD, KLayout and Verilator, with the ORFS ASAP7 platform
+in ``$FLOW_HOME`` and the machine's ``signoff`` command.
