@@ -1,0 +1,125 @@
+# HAND-OFF VIEWS
+# Views of each level for chip integration, from the final databases and
+# the last whole sign-off run, in build/handoff/LEVEL/. make handoff starts
+# the folder anew. Layouts and sign-off results are read as inputs, not
+# prerequisites, so that make never rebuilds a signed-off layout because a
+# script upstream has changed. A missing input fails the target.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK_DIR ?= build/handoff_work
+SLICE_FINAL ?= $(PNR_DIR)/eca_slice/14_final
+TOP_FINAL ?= $(PNR_DIR)/eca_top/14_final
+SIGNOFF_OUT ?= build/signoff
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+HANDOFF_LEVELS := eca_slice eca_top
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+handoff_final = $(if $(filter eca_top,$(1)),$(TOP_FINAL),$(SLICE_FINAL))
+handoff_blocks = $(if $(filter eca_top,$(1)),BLOCK_LEFS=$(HANDOFF_DIR)/eca_slice/eca_slice.lef)
+# $(1) level, $(2) corner
+handoff_block_libs = $(if $(filter eca_top,$(1)),BLOCK_LIBS=$(HANDOFF_DIR)/eca_slice/eca_slice_$(2).lib)
+handoff_env = DESIGN_NAME=$(1) RESULTS_DIR=$(PNR_DIR)/$(1) FINAL=$(call handoff_final,$(1)) VIEW_DIR=$(HANDOFF_DIR)/$(1) \
+  SDC_FILE=constraints/$(1).sdc $(call handoff_blocks,$(1))
+handoff_need = @test -f $(1) || { echo "hand-off: no $(1)"; exit 1; }
+
+# $(1) level
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _lvs.v .spef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
+
+# SIGN-OFF REPORTS
+HANDOFF_REPORTS := report.json $(addprefix ir/,VDD.voltage.csv VSS.voltage.csv VDD.current.csv VSS.current.csv) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(addprefix timing/$(mode)/$(corner)/,\
+  setup.rpt hold.rpt max_slew.rpt max_capacitance.rpt max_fanout.rpt max_skew.rpt min_period.rpt min_pulse_width.rpt)))
+
+.PHONY: $(addprefix handoff-reports-,$(HANDOFF_LEVELS))
+$(addprefix handoff-reports-,$(HANDOFF_LEVELS)): handoff-reports-%:
+	@for report in $(HANDOFF_REPORTS); do \
+	  test -f $(SIGNOFF_OUT)/$*/$$report || { echo "hand-off: no $(SIGNOFF_OUT)/$*/$$report"; exit 1; }; \
+	  mkdir -p $(HANDOFF_DIR)/$*/reports/$$(dirname $$report); \
+	  cp $(SIGNOFF_OUT)/$*/$$report $(HANDOFF_DIR)/$*/reports/$$report; \
+	done
+
+# COPIES OF BUILT VIEWS
+# The slice's abstract and timing views are those that the top was laid
+# out and signed off with.
+$(HANDOFF_DIR)/eca_slice/eca_slice.gds:
+	$(call handoff_need,$(SLICE_GDS))
+	@mkdir -p $(@D)
+	cp $(SLICE_GDS) $@
+
+$(HANDOFF_DIR)/eca_top/eca_top.gds:
+	$(call handoff_need,$(TOP_GDS))
+	@mkdir -p $(@D)
+	cp $(TOP_GDS) $@
+
+$(HANDOFF_DIR)/eca_slice/eca_slice.lef:
+	$(call handoff_need,$(SLICE_LEF))
+	@mkdir -p $(@D)
+	cp $(SLICE_LEF) $@
+
+$(HANDOFF_DIR)/eca_slice/eca_slice_%.lib:
+	$(call handoff_need,$(SLICE_VIEW_DIR)/eca_slice_$*.lib)
+	@mkdir -p $(@D)
+	cp $(SLICE_VIEW_DIR)/eca_slice_$*.lib $@
+
+# PARASITICS AND CONSTRAINTS
+# OpenROAD extracts from the final DEF, as sign-off does. The router's own
+# extraction reads 5 to 9% more capacitance than sign-off's, so it does not
+# serve here. The constraints of each mode are written at each corner,
+# because the reference pin of the port budgets is chosen by the clock
+# arrivals of that corner (flow/gate_conditions.tcl keeps the registers
+# behind clock gates among them in shift mode).
+define handoff_timing
+$(HANDOFF_DIR)/$(1)/$(1).spef: flow/handoff_timing.tcl $(PNR_COMMON) $(if $(filter eca_top,$(1)),$(HANDOFF_DIR)/eca_slice/eca_slice.lef)
+	$$(call handoff_need,$(call handoff_final,$(1)).def)
+	@mkdir -p $$(@D) $(HANDOFF_WORK_DIR)/$(1)
+	$(call handoff_env,$(1)) VIEW=SPEF $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit flow/handoff_timing.tcl \
+	  >$(HANDOFF_WORK_DIR)/$(1)/spef.log 2>&1 || { tail -20 $(HANDOFF_WORK_DIR)/$(1)/spef.log; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1).sdc \
+    $(if $(filter eca_top,$(1)),$(addprefix $(HANDOFF_DIR)/eca_slice/eca_slice_,$(addsuffix .lib,$(HANDOFF_CORNERS))))
+	$(call handoff_env,$(1)) $$(call handoff_block_libs,$(1),$$(word 2,$$(subst _, ,$$*))) \
+	  VIEW=SDC SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) LIBERTY_DIR=$(HANDOFF_WORK_DIR)/$(1)/liberty_$$* \
+	  $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit flow/handoff_timing.tcl \
+	  >$(HANDOFF_WORK_DIR)/$(1)/sdc_$$*.log 2>&1 || { tail -20 $(HANDOFF_WORK_DIR)/$(1)/sdc_$$*.log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_timing,$(level))))
+
+# MANIFEST
+.PHONY: handoff handoff-views handoff-check
+handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)) handoff-reports-$(level))
+
+handoff:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK_DIR)
+	$(MAKE) --no-print-directory handoff-views
+	$(PYTHON_EXE) scripts/handoff_manifest.py --views $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) \
+	  --layout eca_slice=$(SLICE_FINAL).def eca_top=$(TOP_FINAL).def
+
+# READ-BACK
+# A fresh OpenROAD session a mode and corner reads the top's hand-off views,
+# with the slices by their own, and compares the worst slack with the last
+# sign-off run. The tolerance is 0.1 ps: the session reads the same data
+# with the same timer, so only rounding may differ, while the smallest fault
+# seen (registers behind clock gates left untimed in shift mode) moved hold
+# by 0.35 ps.
+READBACK_TOLERANCE_NS := 0.0001
+READBACK_SESSIONS := func_SS func_FF shift_FF
+READBACK_DIR := $(HANDOFF_WORK_DIR)/check
+
+handoff-check:
+	$(call handoff_need,$(HANDOFF_DIR)/eca_top/MANIFEST.csv)
+	rm -rf $(READBACK_DIR)
+	mkdir -p $(READBACK_DIR)
+	test $$(ls $(HANDOFF_DIR)/*/*.sdc | wc -l) -eq $(words $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS))))
+	! grep -n -E '^\s*source\b|at_mean_arrival|/opt/signoff' $(HANDOFF_DIR)/*/*.sdc
+	scripts/check_abstract.tcl $(HANDOFF_DIR)/eca_top/eca_top.lef $(TOP_FINAL).def
+	! scripts/check_abstract.tcl $(HANDOFF_WORK_DIR)/eca_top/eca_top_plain.lef $(TOP_FINAL).def >$(READBACK_DIR)/plain_abstract.log
+	grep -E '^Top abstract: FAIL, [0-9]+ of [0-9]+ NoC tracks under M7 OBS' $(READBACK_DIR)/plain_abstract.log
+	@status=0; for session in $(READBACK_SESSIONS); do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(READBACK_DIR) READBACK_MODE=$${session%_*} READBACK_CORNER=$${session#*_} \
+	    SIGNOFF_REPORT=$(SIGNOFF_OUT)/eca_top/report.json READBACK_TOLERANCE_NS=$(READBACK_TOLERANCE_NS) \
+	    $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit scripts/handoff_readback.tcl >$(READBACK_DIR)/$$session.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(Read-back|Error)' $(READBACK_DIR)/$$session.log || { tail -5 $(READBACK_DIR)/$$session.log; status=1; }; \
+	done; exit $$status

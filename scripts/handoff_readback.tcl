@@ -1,0 +1,82 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../flow/platform.tcl
+suppress_msg 1212
+
+set views $::env(HANDOFF_DIR)
+set mode $::env(READBACK_MODE)
+set corner $::env(READBACK_CORNER)
+set top eca_top
+set block eca_slice
+
+proc need {file} {
+  if {![file exists $file]} {
+    error "no hand-off file $file"
+  }
+  return $file
+}
+
+# ABSTRACTS
+# The kit's own views and the hand-off abstracts of the slice and the top.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_lef [need $views/$block/$block.lef]
+read_lef [need $views/$top/$top.lef]
+set abstract [[ord::get_db] findMaster $top]
+if {$abstract eq "NULL"} {
+  error "$views/$top/$top.lef has no macro $top"
+}
+
+# LIBERTY
+# One corner a session, as sign-off times them.
+source $script_dir/../flow/gate_conditions.tcl
+read_corner_libraries $corner $::env(READBACK_DIR)/liberty_${mode}_$corner
+read_liberty [need $views/$block/${block}_$corner.lib]
+
+# NETLIST, PARASITICS AND CONSTRAINTS
+read_verilog [need $views/$top/$top.v]
+link_design $top
+read_spef [need $views/$top/$top.spef]
+read_sdc [need $views/$top/${top}_${mode}_$corner.sdc]
+
+# PORTS
+# The top's abstract and its timing view must carry every port of the
+# netlist, and nothing else but the supply pins.
+set ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
+set lef_pins [lsort [lmap term [$abstract getMTerms] { $term getName }]]
+set lef_signals [lsort [lsearch -all -inline -not -regexp $lef_pins {^(VDD|VSS)$}]]
+if {$lef_signals ne $ports} {
+  error "the abstract's pins differ from the netlist's [llength $ports] ports ([llength $lef_signals] signal pins)"
+}
+if {[llength $lef_pins] != [llength $ports] + 2} {
+  error "the abstract lacks a supply pin"
+}
+read_liberty [need $views/$top/${top}_$corner.lib]
+set model [get_lib_cells ${top}_$corner/$top]
+set model_pins [lsort -unique [lmap pin [get_lib_pins -of_objects $model] { regsub {\[\d+\]$} [get_name $pin] {} }]]
+set buses [lsort -unique [lmap port $ports { regsub {\[\d+\]$} $port {} }]]
+if {$model_pins ne $buses} {
+  error "the timing view's pins differ from the netlist's ports"
+}
+
+# SLACK AGAINST SIGN-OFF
+# Setup is compared at SS and hold at FF, each with the figure that the last
+# sign-off run of the top gives for this mode and corner.
+set channel [open $::env(SIGNOFF_REPORT)]
+set report [read $channel]
+close $channel
+set tolerance $::env(READBACK_TOLERANCE_NS)
+set side [expr {$corner eq "SS" ? "setup" : "hold"}]
+set slack [expr {[sta::worst_slack_cmd [expr {$side eq "setup" ? "max" : "min"}]] * 1e9}]
+set key ${side}_slack_${mode}_${corner}_ns
+set pattern "\"$key\": (\[-0-9.e\]+)"
+if {![regexp $pattern $report - signoff]} {
+  error "the sign-off report has no figure $key"
+}
+set verdict [expr {abs($slack - $signoff) <= $tolerance ? "PASS" : "FAIL"}]
+puts [format "Read-back %s %s %s: %.6f ns, sign-off %.6f ns, difference %.6f ns, %s" \
+  $mode $corner $side $slack $signoff [expr {$slack - $signoff}] $verdict]
+if {$verdict ne "PASS"} {
+  exit 1
+}
