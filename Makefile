@@ -12,6 +12,7 @@ include tools/sims.mk
 include model/model.mk
 include flow/layout.mk
 include flow/checks.mk
+include tools/handoff.mk
 
 SIGNOFF ?= signoff
 
@@ -23,6 +24,7 @@ help:
 	@echo "make place         both levels through detailed placement"
 	@echo "make model         protocol models (outside CI)"
 	@echo "make sim           the bench runs in Verilator alone"
+	@echo "make handoff       views for chip integration in build/handoff (make handoff-check reads them back)"
 
 # PLATFORM
 $(PLATFORM_DIR)/config.mk: flow/setup_platform.sh flow/withdrawn_shapes.txt
