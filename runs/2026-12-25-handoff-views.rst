@@ -48,8 +48,8 @@ The top's abstract leaves every NoC track open::
 
 The tool's plain abstract, with one M7 obstruction over the outline, is
 refused by the same check (``1733 of 1733 NoC tracks under M7 OBS``, and no
-M8 shape on either supply pin). No written SDC sources a file or names the
-sign-off helper.
+M8 shape on either supply pin). No written SDC sources a file or calls
+``at_mean_arrival``.
 
 Causes and fixes
 ----------------
