@@ -21,11 +21,15 @@ $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_lvs.v &: flow/handoff_views.
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_netlists,$(level))))
 
-# One corner a session, from the constraints without port drivers.
-$(HANDOFF_DIR)/eca_top/eca_top_%.lib: flow/handoff_views.tcl $(PNR_COMMON) constraints/eca_top.sdc \
-    $(HANDOFF_DIR)/eca_top/eca_top.spef $(HANDOFF_DIR)/eca_slice/eca_slice_%.lib
-	$(call handoff_need,$(TOP_FINAL).odb)
-	$(call handoff_env,eca_top) $(call handoff_block_libs,eca_top,$*) VIEW=$* PORT_DRIVERS=0 \
-	  SPEF=$(HANDOFF_DIR)/eca_top/eca_top.spef \
-	  $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(HANDOFF_WORK_DIR)/eca_top/$*.log flow/handoff_views.tcl >/dev/null 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK_DIR)/eca_top/$*.log; rm -f $@; exit 1; }
+# One corner a session, in functional mode, from the constraints without
+# port drivers.
+define handoff_timing_view
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: flow/handoff_views.tcl $(PNR_COMMON) constraints/$(1).sdc \
+    $(HANDOFF_DIR)/$(1)/$(1).spef $(if $(filter eca_top,$(1)),$(HANDOFF_DIR)/eca_slice/eca_slice_%.lib)
+	$$(call handoff_need,$(call handoff_final,$(1)).odb)
+	$(call handoff_env,$(1)) $$(call handoff_block_libs,$(1),$$*) VIEW=$$* PORT_DRIVERS=0 \
+	  SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
+	  $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(HANDOFF_WORK_DIR)/$(1)/$$*.log flow/handoff_views.tcl >/dev/null 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK_DIR)/$(1)/$$*.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_timing_view,$(level))))
