@@ -17,8 +17,11 @@ HANDOFF_MODES := func shift
 
 handoff_final = $(if $(filter eca_top,$(1)),$(TOP_FINAL),$(SLICE_FINAL))
 handoff_blocks = $(if $(filter eca_top,$(1)),BLOCK_LEFS=$(HANDOFF_DIR)/eca_slice/eca_slice.lef)
-# $(1) level, $(2) corner
+# $(1) level, $(2) corner. The hand-off timing views are functional only,
+# so the top's constraints and its read-back take the slice views that the
+# top was signed off with, which also hold the shift paths.
 handoff_block_libs = $(if $(filter eca_top,$(1)),BLOCK_LIBS=$(HANDOFF_DIR)/eca_slice/eca_slice_$(2).lib)
+signoff_block_libs = $(if $(filter eca_top,$(1)),BLOCK_LIBS=$(SLICE_VIEW_DIR)/eca_slice_$(2).lib)
 handoff_env = DESIGN_NAME=$(1) RESULTS_DIR=$(PNR_DIR)/$(1) FINAL=$(call handoff_final,$(1)) VIEW_DIR=$(HANDOFF_DIR)/$(1) \
   SDC_FILE=constraints/$(1).sdc $(call handoff_blocks,$(1))
 handoff_need = @test -f $(1) || { echo "hand-off: no $(1)"; exit 1; }
@@ -41,8 +44,8 @@ $(addprefix handoff-reports-,$(HANDOFF_LEVELS)): handoff-reports-%:
 	done
 
 # COPIES OF BUILT VIEWS
-# The slice's abstract and timing views are those that the top was laid
-# out and signed off with.
+# The slice's abstract is the one that the top was laid out and signed off
+# with.
 $(HANDOFF_DIR)/eca_slice/eca_slice.gds:
 	$(call handoff_need,$(SLICE_GDS))
 	@mkdir -p $(@D)
@@ -58,11 +61,6 @@ $(HANDOFF_DIR)/eca_slice/eca_slice.lef:
 	@mkdir -p $(@D)
 	cp $(SLICE_LEF) $@
 
-$(HANDOFF_DIR)/eca_slice/eca_slice_%.lib:
-	$(call handoff_need,$(SLICE_VIEW_DIR)/eca_slice_$*.lib)
-	@mkdir -p $(@D)
-	cp $(SLICE_VIEW_DIR)/eca_slice_$*.lib $@
-
 # PARASITICS AND CONSTRAINTS
 # OpenROAD extracts from the final DEF, as sign-off does. The router's own
 # extraction reads 5 to 9% more capacitance than sign-off's, so it does not
@@ -77,9 +75,8 @@ $(HANDOFF_DIR)/$(1)/$(1).spef: flow/handoff_timing.tcl $(PNR_COMMON) $(if $(filt
 	$(call handoff_env,$(1)) VIEW=SPEF $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit flow/handoff_timing.tcl \
 	  >$(HANDOFF_WORK_DIR)/$(1)/spef.log 2>&1 || { tail -20 $(HANDOFF_WORK_DIR)/$(1)/spef.log; exit 1; }
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1).sdc \
-    $(if $(filter eca_top,$(1)),$(addprefix $(HANDOFF_DIR)/eca_slice/eca_slice_,$(addsuffix .lib,$(HANDOFF_CORNERS))))
-	$(call handoff_env,$(1)) $$(call handoff_block_libs,$(1),$$(word 2,$$(subst _, ,$$*))) \
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1).sdc
+	$(call handoff_env,$(1)) $$(call signoff_block_libs,$(1),$$(word 2,$$(subst _, ,$$*))) \
 	  VIEW=SDC SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) LIBERTY_DIR=$(HANDOFF_WORK_DIR)/$(1)/liberty_$$* \
 	  $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit flow/handoff_timing.tcl \
 	  >$(HANDOFF_WORK_DIR)/$(1)/sdc_$$*.log 2>&1 || { tail -20 $(HANDOFF_WORK_DIR)/$(1)/sdc_$$*.log; exit 1; }
@@ -117,7 +114,8 @@ handoff-check:
 	! scripts/check_abstract.tcl $(HANDOFF_WORK_DIR)/eca_top/eca_top_plain.lef $(TOP_FINAL).def >$(READBACK_DIR)/plain_abstract.log
 	grep -E '^Top abstract: FAIL, [0-9]+ of [0-9]+ NoC tracks under M7 OBS' $(READBACK_DIR)/plain_abstract.log
 	@status=0; for session in $(READBACK_SESSIONS); do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(READBACK_DIR) READBACK_MODE=$${session%_*} READBACK_CORNER=$${session#*_} \
+	  HANDOFF_DIR=$(HANDOFF_DIR) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) READBACK_DIR=$(READBACK_DIR) \
+	    READBACK_MODE=$${session%_*} READBACK_CORNER=$${session#*_} \
 	    SIGNOFF_REPORT=$(SIGNOFF_OUT)/eca_top/report.json READBACK_TOLERANCE_NS=$(READBACK_TOLERANCE_NS) \
 	    $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit scripts/handoff_readback.tcl >$(READBACK_DIR)/$$session.log 2>&1 \
 	    || status=1; \

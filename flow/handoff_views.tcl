@@ -23,9 +23,9 @@ if {$view eq "NETLIST"} {
   write_verilog -include_pwr_gnd $views/${design}_lvs.v
 } else {
   # TIMING VIEW
-  # Functional clocks, with scan enable free so that the view also holds the
-  # scan paths for the shift mode, and test mode at 0 as in the slice's view.
-  # The parasitics are the hand-off SPEF, which sign-off's extraction matches.
+  # Functional mode, with scan enable and test mode held at 0 by the
+  # constraints, so that no scan arc reaches the chip's timing. The
+  # parasitics are the hand-off SPEF, which sign-off's extraction matches.
   foreach lib [concat [corner_libs $view] $macro_libs] {
     read_liberty $lib
   }
@@ -33,10 +33,9 @@ if {$view eq "NETLIST"} {
   read_spef $::env(SPEF)
 
   set ::clock_tree_built 1
-  set ::env(FREE_TEST_CONTROLS) 1
+  set ::env(FREE_TEST_CONTROLS) 0
   set ::env(SIGNOFF_MODE) func
   read_sdc $::env(SDC_FILE)
-  set_case_analysis 0 [get_ports test_mode]
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$view $views/${design}_$view.lib
 }

@@ -36,7 +36,8 @@ puts "NoC strips: [llength $strips] $noc_layer obstructions around [expr {($coun
 
 # SUPPLY PINS
 # Signals stop at M7, so only the supply straps lie on M8 and M9. They
-# become the ports of VDD and VSS, and those layers get no obstruction.
+# become the ports of VDD and VSS, and the gaps between them are
+# obstructions, so that the chip reaches the straps only from above.
 set supply_pins {}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -57,6 +58,43 @@ foreach name {VDD VSS} {
     }
   }
   lappend supply_pins $name $use $shapes
+}
+
+# Gaps between the straps of a layer, across their direction, as boxes
+# the height or width of the outline.
+proc strap_gaps {layer_name} {
+  global supply_pins die tech
+  set vertical [expr {[[$tech findLayer $layer_name] getDirection] eq "VERTICAL"}]
+  set spans {}
+  foreach {name use shapes} $supply_pins {
+    foreach box [dict get $shapes $layer_name] {
+      lassign $box x1 y1 x2 y2
+      lappend spans [expr {$vertical ? [list $x1 $x2] : [list $y1 $y2]}]
+    }
+  }
+  set low [expr {$vertical ? [$die xMin] : [$die yMin]}]
+  set high [expr {$vertical ? [$die xMax] : [$die yMax]}]
+  set gaps {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span start end
+    if {$start > $low} {
+      lappend gaps [list $low $start]
+    }
+    set low [expr {max($low, $end)}]
+  }
+  if {$low < $high} {
+    lappend gaps [list $low $high]
+  }
+  set boxes {}
+  foreach gap $gaps {
+    lassign $gap start end
+    if {$vertical} {
+      lappend boxes [list $start [$die yMin] $end [$die yMax]]
+    } else {
+      lappend boxes [list [$die xMin] $start [$die xMax] $end]
+    }
+  }
+  return $boxes
 }
 
 proc rect {box} {
@@ -106,7 +144,13 @@ while {[gets $input line] >= 0} {
     continue
   }
   if {[lindex $words 0] eq "RECT" && ($obs_layer eq $noc_layer || $obs_layer in $supply_layers)} continue
-  if {$words eq "END"} { set obs_layer "" }
+  if {$words eq "END" && $obs_layer ne ""} {
+    foreach layer_name $supply_layers {
+      puts $output "      LAYER $layer_name ;"
+      foreach box [strap_gaps $layer_name] { puts $output [rect $box] }
+    }
+    set obs_layer ""
+  }
   puts $output $line
 }
 close $input

@@ -6,7 +6,8 @@ Hand-off views of both levels
 ``make handoff-check`` read the top's views back. The final DEF of each level
 is byte for byte the ``14_final.def`` that the last whole sign-off run read,
 and that run gave SIGNOFF PASS at both levels. The two targets took 7
-minutes together on 4 threads.
+minutes together on 4 threads, and 8 minutes after the functional timing
+models and the supply-layer obstructions came in.
 
 What was built
 --------------
@@ -28,7 +29,7 @@ commit, sign-off run and checksum in its ``MANIFEST.csv``.
      - slice: copy of the abstract that the top used; top: ``flow/top_abstract.tcl``
    * - Timing models, func, SS TT FF
      - 3
-     - slice: copies of the views that the top used; top: ``flow/handoff_views.tcl``
+     - ``flow/handoff_views.tcl``
    * - Netlists, plain and for LVS
      - 2
      - ``flow/handoff_views.tcl``
@@ -42,13 +43,15 @@ commit, sign-off run and checksum in its ``MANIFEST.csv``.
      - 53
      - copies from ``build/signoff/LEVEL/``
 
-The top's abstract leaves every NoC track open::
+The top's abstract leaves every NoC track open, and obstructs M8 and M9
+between the supply straps, so that the chip reaches the straps only from
+above::
 
-    Top abstract: PASS, 1733 NoC tracks open, 3466 other tracks under 1733 M7 strips, VDD and VSS on M8 M9
+    Top abstract: PASS, 1733 NoC tracks open, 3466 other tracks under 1733 M7 strips, VDD and VSS on M8 M9, 460 M8 gaps under OBS, 123 M9 gaps under OBS
 
 The tool's plain abstract, with one M7 obstruction over the outline, is
-refused by the same check (``1733 of 1733 NoC tracks under M7 OBS``, and no
-M8 shape on either supply pin). No written SDC sources a file or calls
+refused by the same check (``1733 of 1733 NoC tracks under M7 OBS``, no M8
+shape on either supply pin, and 122 M9 obstructions over the supply pins). No written SDC sources a file or calls
 ``at_mean_arrival``.
 
 Causes and fixes
@@ -114,12 +117,11 @@ Not checked, or checked weakly
   too tight at chip level.
 * SRAM timing in every model is an estimate from the macro's typical view,
   as the manifest notes on each model.
-* The slice's timing models are the ones the top was signed off with, written
-  with scan enable free and test mode at 0. The top's models follow the same
-  rule, so neither is a pure functional-mode view.
-* The abstract of the top carries no obstruction on M8 and M9, where the
-  supply straps are its pins. The chip router may therefore route between
-  the straps.
+* The timing models of both levels are functional only (scan enable and
+  test mode held at 0 by the constraints). They are therefore not the slice
+  views that the top was signed off with, which leave scan enable free, and
+  the top's constraints and read-back take those sign-off views for the
+  slices instead.
 * Neither netlist was run through LVS, and the LVS netlist of the top
   names the slices by their cell, whose netlist is in the slice's folder.
 * The GDS files were streamed again after the sign-off run from the same DEF

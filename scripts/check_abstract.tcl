@@ -59,6 +59,8 @@ set size {}
 set uses [dict create]
 set pin_layers [dict create]
 set obstructions {}
+set supply_obstructions [dict create]
+set pin_boxes [dict create]
 set pin ""
 set layer ""
 set in_obs 0
@@ -72,10 +74,14 @@ while {[gets $channel line] >= 0} {
     OBS   { set in_obs 1 }
     LAYER { set layer [lindex $words 1] }
     RECT {
+      set box [lmap value [lrange $words 1 4] { expr {round($value * $units)} }]
       if {$in_obs && $layer eq $noc_layer} {
-        lappend obstructions [lmap value [lrange $words 1 4] { expr {round($value * $units)} }]
+        lappend obstructions $box
+      } elseif {$in_obs && $layer in $supply_layers} {
+        dict lappend supply_obstructions $layer $box
       } elseif {!$in_obs && $pin ne ""} {
         dict set pin_layers $pin $layer 1
+        dict lappend pin_boxes $layer $box
       }
     }
     END {
@@ -141,7 +147,32 @@ foreach {name use} {VDD POWER VSS GROUND} {
     }
   }
 }
-set figures "$reserved_count NoC tracks open, $free_count other tracks under [llength $obstructions] $noc_layer strips, VDD and VSS on $supply_layers"
+# SUPPLY LAYERS
+# Between the straps each supply layer is obstructed, and no obstruction
+# covers a strap.
+set supply_figures {}
+foreach supply_layer $supply_layers {
+  if {![dict exists $supply_obstructions $supply_layer]} {
+    lappend faults "no OBS on $supply_layer between the straps"
+    continue
+  }
+  set boxes [dict get $supply_obstructions $supply_layer]
+  set pins [expr {[dict exists $pin_boxes $supply_layer] ? [dict get $pin_boxes $supply_layer] : {}}]
+  set overlaps 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    foreach pin_box $pins {
+      lassign $pin_box px1 py1 px2 py2
+      if {$x1 < $px2 && $x2 > $px1 && $y1 < $py2 && $y2 > $py1} { incr overlaps }
+    }
+  }
+  if {$overlaps} {
+    lappend faults "$overlaps $supply_layer OBS overlap supply pins"
+  }
+  lappend supply_figures "[llength $boxes] $supply_layer gaps under OBS"
+}
+
+set figures "$reserved_count NoC tracks open, $free_count other tracks under [llength $obstructions] $noc_layer strips, VDD and VSS on $supply_layers, [join $supply_figures {, }]"
 if {[llength $faults]} {
   fail [join $faults ", "]
 }

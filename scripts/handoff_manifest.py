@@ -52,7 +52,7 @@ def describe(name, level):
         return "GDS", "", "", note
     if stem == ".lef":
         if level == "eca_top":
-            return "LEF abstract", "", "", "every third M7 track open for the NoC; VDD and VSS pins on M8 and M9"
+            return "LEF abstract", "", "", "every third M7 track open for the NoC; VDD and VSS pins on M8 and M9, obstructed between the straps"
         return "LEF abstract", "", "", "the abstract the top was laid out and signed off with"
     if stem == ".v":
         return "netlist", "", "", "without taps, fillers, decaps and supplies"
@@ -62,7 +62,7 @@ def describe(name, level):
         return "parasitics", " ".join(CORNERS), "", "one set of extraction rules serves every corner"
     match = re.fullmatch(r"_(SS|TT|FF)\.lib", stem)
     if match:
-        return "timing model", match.group(1), "func", "scan enable free, test mode 0; " + SRAM_NOTE
+        return "timing model", match.group(1), "func", "scan enable and test mode held at 0; " + SRAM_NOTE
     match = re.fullmatch(r"_(func|shift)_(SS|TT|FF)\.sdc", stem)
     if match:
         return "constraints", match.group(2), match.group(1), "port budgets resolved to reference pins"

@@ -29,10 +29,12 @@ if {$abstract eq "NULL"} {
 }
 
 # LIBERTY
-# One corner a session, as sign-off times them.
+# One corner a session, as sign-off times them. The slices take the views
+# that the top was signed off with, because their hand-off views are
+# functional only.
 source $script_dir/../flow/gate_conditions.tcl
 read_corner_libraries $corner $::env(READBACK_DIR)/liberty_${mode}_$corner
-read_liberty [need $views/$block/${block}_$corner.lib]
+read_liberty [need $::env(SLICE_VIEW_DIR)/${block}_$corner.lib]
 
 # NETLIST, PARASITICS AND CONSTRAINTS
 read_verilog [need $views/$top/$top.v]
