@@ -272,8 +272,13 @@ Budgets
    * - Item
      - Figure
    * - Cells
-     - Slice about 27,000 at ``NUM_PARITY`` = 4, top about 15,000, total about
-       123,000. SRAMs 4 x 8 + 2 = 34
+     - The specification counts placed cells: about 123,000, with a slice of
+       about 27,000 and a top of about 15,000. With ``NUM_PARITY`` = 4 the
+       slice places about 26,000 cells (21,000 from synthesis) and the top
+       about 29,000 (19,000 from synthesis, 1,820 crossing buffers and about
+       8,000 port, clock tree, hold and repair cells), about 132,000 over the
+       hierarchy. Taps, decaps and fillers are not counted. SRAMs 4 x 8 + 2 =
+       34
    * - SRAM timing
      - Clock to output 218 ps (typical view only, derated 10%), setup and hold
        50 ps
