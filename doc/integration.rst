@@ -314,7 +314,7 @@ In functional use the chip must hold ``scan_en`` and ``test_mode`` at 0.
 synchronizers, and ``scan_en`` at 1 opens every clock gate and shifts every
 chain, so a glitch on either disturbs a running block. The constraints set
 both by case analysis, to 0 in the functional mode and to 1 in the shift
-mode, and the Liberty views hold ``test_mode`` at 0. In the shift mode
+mode, and the hand-off Liberty views hold both at 0. In the shift mode
 ``rst_n`` and ``hresetn`` are timed as inputs with 450 ps budgets on their own
 clocks.
 
@@ -354,9 +354,9 @@ sign-off run.
 View            Contents
 ==============  ==============================================================================
 GDS             both levels, the top merged with the slice GDS
-LEF abstract    slice as the top was laid out with, top with every third M7 track open and
-                ``VDD`` and ``VSS`` pins on M8 and M9
-Liberty         SS, TT and FF, functional clocks, ``test_mode`` at 0 and ``scan_en`` free
+LEF abstract    slice as the top was laid out with, top with every third M7 track open,
+                ``VDD`` and ``VSS`` pins on M8 and M9, and M8 and M9 obstructed between them
+Liberty         SS, TT and FF, functional mode, ``scan_en`` and ``test_mode`` held at 0
 Netlist         one without taps, fillers, decaps and supplies, one for LVS with every cell
                 and its supply connections
 SPEF            extracted from the final DEF as in the sign-off
