@@ -103,7 +103,7 @@ sim: $(BENCH_DIR)/Veca_tb
 # level and the project's own checks. Each part runs even when one before it
 # failed, so one pass shows every miss; the target fails if any did.
 SIGNOFF_DIR := build/signoff_all
-SIGNOFF_FLAGS ?=                  # --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=                  # --record renews runs/signoff.csv, or --release applies the release bars
 PROJECT_CHECKS := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-shift-slice scan-shift-top \
   flat-timing flat-timing-refuses check-noc check-noc-refuses clock-trees clock-trees-refuses
 
