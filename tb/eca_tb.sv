@@ -148,6 +148,12 @@ module eca_tb;
     int        packet_sector[SECTORS];    // chunk sector of each packet sector
     bit        hold;                      // DMA engine waits until cleared
     int        dma_delay;
+    int        sec_delay;                 // the sector stream's own reaction to ISSUED
+    int        gap_before[int];           // sec_valid low for so many cycles before a packet beat
+    int        drop_anchor;               // chunk beat whose transfer places a one-cycle ready drop, -1 none
+    int        drop_offset;
+    int        stall_anchor;              // chunk beat whose transfer starts a longer ready drop, -1 none
+    int        stall_length;
     int        present_at;
     int        t_accept;
     int        t_issued;
@@ -177,6 +183,7 @@ module eca_tb;
     bit        aborted;
     bit        check;
     int        idle_before;
+    int        waits;
     real       t_done;
   endclass
 
@@ -229,11 +236,24 @@ module eca_tb;
   int      sweep_anchor[NUM_SLICES];      // chunk beat that starts a drop sweep, -1 off
   int      sweep_offset[NUM_SLICES];
   int      sweep_span;
-  int      sweep_kind;                    // 0 chk_ready, 1 pdl_ready, 2 sec_valid
+  int      sweep_kind[NUM_SLICES];        // 0 chk_ready, 1 pdl_ready, 2 sec_valid
+  int      sweep_boundary[NUM_SLICES];    // 0 a different sector boundary each chunk, SECTORS the chunk end
   int      drop_cycle[NUM_SLICES];
+  int      stall_end[NUM_SLICES];         // ready low from the next cycle up to this one
+  int      drop_seen[2][3];               // drops by kind: on the CRC beat, on beat 0, on beat 0 with pdl_valid low
   int      sweep_count[NUM_SLICES];       // chunks swept so far
   int      gap_anchor[NUM_SLICES];        // packet beat that starts a sec_valid gap sweep, -1 off
   int      gap_cycle[NUM_SLICES];
+  int      gap_left[NUM_SLICES];
+  int      gap_mark[NUM_SLICES];          // item and beat of the last planned gap
+  bit      old_after_ready[NUM_SLICES];   // old_valid rises only after old_ready was seen high
+  bit      cpl_hold[NUM_SLICES];          // cpl_ready low, but for the pulses below
+  int      cpl_pulse_every[NUM_SLICES];   // cpl_ready high one cycle in so many, 0 never
+  bit      cpl_pulse_on_crc[NUM_SLICES];  // cpl_ready also high 1 to 8 cycles after a CRC beat is accepted
+  int      crc_held[NUM_SLICES];          // cycles with the CRC beat due and chk_valid low
+  int      crc_held_chunks[NUM_SLICES];   // chunks whose CRC beat was held so
+  int      stream_transfers[NUM_SLICES];  // cycles with a sec_, old_ or chk_ transfer
+  bit      crc_holding[NUM_SLICES];
 
   // output stability
   bit                                     chk_pending[NUM_SLICES];
@@ -329,6 +349,11 @@ module eca_tb;
     item.mask       = mask;
     item.hold       = hold;
     item.dma_delay  = dma_delay;
+    item.sec_delay  = dma_delay;
+    item.drop_anchor = -1;
+    item.drop_offset = 0;
+    item.stall_anchor = -1;
+    item.stall_length = 0;
     item.present_at = 0;
     item.t_accept   = -1;
     item.t_issued   = -1;
@@ -513,7 +538,10 @@ module eca_tb;
       pdl_pending[s] = 1'b0;
       cpl_pending[s] = 1'b0;
       drop_cycle[s] = -1;
+      stall_end[s] = -1;
       gap_cycle[s] = -1;
+      gap_left[s] = 0;
+      gap_mark[s] = -1;
     end
     waiting.delete();
     alive = 0;
@@ -603,6 +631,14 @@ module eca_tb;
       fail($sformatf("dsc_ready high on port %0d, which CONFIG disables", s));
     check_stable(s);
     check_pairing(s);
+    if (cycle == drop_cycle[s] && sweep_kind[s] < 2)
+      record_drop(s);
+    if (out_q[s].size() > 0 && chk_index[s] == CHUNK_BEATS && chk_valid[s] !== 1'b1) begin
+      crc_held[s]++;
+      if (!crc_holding[s])
+        crc_held_chunks[s]++;
+      crc_holding[s] = 1'b1;
+    end
 
     if (dsc_x)
       accept(s);
@@ -617,6 +653,8 @@ module eca_tb;
       out_beat(s, chk_x, pdl_x);
     if (dsc_x || cpl_x || sec_x || old_x || chk_x || pdl_x)
       last_progress = cycle;
+    if (sec_x || old_x || chk_x)
+      stream_transfers[s]++;
 
     chk_pending[s] = chk_valid[s] && !chk_x;
     pdl_pending[s] = pdl_valid[s] && !pdl_x;
@@ -649,6 +687,20 @@ module eca_tb;
                      s, out_q[s][0].tag, chk_index[s], chk_valid[s], pdl_valid[s]));
     if (!paired && pdl_valid[s] !== 1'b0)
       fail($sformatf("slice %0d: pdl_valid %b without a chunk beat of a masked sector", s, pdl_valid[s]));
+  endfunction
+
+  // Where a one-cycle ready drop landed on the chunk stream
+  function automatic void record_drop(int s);
+    int kind = sweep_kind[s];
+    if (out_q[s].size() == 0 || chk_valid[s] !== 1'b1)
+      return;
+    if (chk_index[s] == CHUNK_BEATS)
+      drop_seen[kind][0]++;
+    if (chk_index[s] == 0) begin
+      drop_seen[kind][1]++;
+      if (pdl_valid[s] === 1'b0)
+        drop_seen[kind][2]++;
+    end
   endfunction
 
   function automatic void accept(int s);
@@ -827,6 +879,10 @@ module eca_tb;
       chk_index[s]++;
       if (sweep_anchor[s] == position)
         drop_cycle[s] = cycle + sweep_offset[s];
+      if (item.drop_anchor == position)
+        drop_cycle[s] = cycle + item.drop_offset;
+      if (item.stall_anchor == position)
+        stall_end[s] = cycle + item.stall_length;
       if (position == CHUNK_BEATS)
         write_back(s, item);
     end
@@ -862,6 +918,7 @@ module eca_tb;
     void'(out_q[s].pop_front());
     chk_index[s] = 0;
     pdl_index[s] = 0;
+    crc_holding[s] = 1'b0;
     if (sweep_anchor[s] >= 0 || gap_anchor[s] >= 0) begin
       sweep_count[s]++;
       sweep_offset[s] = sweep_count[s] % sweep_span + 1;
@@ -873,7 +930,9 @@ module eca_tb;
   // boundaries for chk_ready and pdl_ready, packet sector ends for sec_valid.
   function automatic void place_sweep(int s);
     int boundary = (sweep_count[s] + 2 * s) % (SECTORS - 1) + 1;
-    if (sweep_kind == 2) begin
+    if (sweep_boundary[s] > 0)
+      boundary = sweep_boundary[s];
+    if (sweep_kind[s] == 2) begin
       sweep_anchor[s] = -1;
       gap_anchor[s] = sector_end_beat(boundary - 1) - 9;
     end else begin
@@ -892,27 +951,46 @@ module eca_tb;
         dsc_item[s] = send_q[s].pop_front();
 
       if (!old_busy)
-        old_show[s] = old_q[s].size() > 0 && stream_ready(old_q[s][0]) && !chance(old_gap_pct);
+        old_show[s] = old_q[s].size() > 0 && stream_ready(old_q[s][0], old_q[s][0].dma_delay) && !chance(old_gap_pct)
+                      && (!old_after_ready[s] || old_ready[s] === 1'b1);
       if (!sec_busy)
-        sec_show[s] = sec_q[s].size() > 0 && stream_ready(sec_q[s][0]) && !chance(sec_gap_pct)
-                      && gap_cycle[s] != cycle + 1;
+        sec_show[s] = sec_q[s].size() > 0 && stream_ready(sec_q[s][0], sec_q[s][0].sec_delay) && !chance(sec_gap_pct)
+                      && gap_cycle[s] != cycle + 1 && !planned_gap(s);
 
       cpl_ready_next[s] = chance(cpl_ready_pct);
       chk_ready_next[s] = chance(chk_ready_pct);
       pdl_ready_next[s] = chance(pdl_ready_pct);
-      if (drop_cycle[s] == cycle + 1) begin
-        if (sweep_kind == 1)
+      if (drop_cycle[s] == cycle + 1 || stall_end[s] >= cycle + 1) begin
+        if (sweep_kind[s] == 1)
           pdl_ready_next[s] = 1'b0;
         else
           chk_ready_next[s] = 1'b0;
       end
       if (hold_last[s] && chk_index[s] == CHUNK_BEATS && cycle + 1 < release_at[s])
         chk_ready_next[s] = 1'b0;
+      if (cpl_hold[s])
+        cpl_ready_next[s] = (cpl_pulse_every[s] > 0 && (cycle + 1) % cpl_pulse_every[s] == 0)
+                            || (cpl_pulse_on_crc[s] && written_cycles[s].size() > 0
+                                && cycle + 1 == written_cycles[s][$] + 1 + written_cycles[s].size() % 8);
     end
   endfunction
 
-  function automatic bit stream_ready(eca_item item);
-    return !item.hold && cycle + 1 >= item.t_issued + item.dma_delay;
+  // Counts down a gap that the test placed before the next packet beat.
+  function automatic bit planned_gap(int s);
+    eca_item item = sec_q[s][0];
+    int      mark = item.id * 1024 + sec_index[s];
+    if (item.gap_before.exists(sec_index[s]) && gap_mark[s] != mark) begin
+      gap_mark[s] = mark;
+      gap_left[s] = item.gap_before[sec_index[s]];
+    end
+    if (gap_left[s] == 0)
+      return 1'b0;
+    gap_left[s]--;
+    return 1'b1;
+  endfunction
+
+  function automatic bit stream_ready(eca_item item, int delay);
+    return !item.hold && cycle + 1 >= item.t_issued + delay;
   endfunction
 
   // AHB CYCLE
@@ -1025,6 +1103,7 @@ module eca_tb;
     ahb_data_phase = null;
     t.t_done   = $realtime + hclk_period * 0.2;
     t.rdata    = ahb_hrdata;
+    t.waits    = ahb_waits;
     if (!t.select || !t.trans[1]) begin
       if (ahb_hresp !== 1'b0 || ahb_waits != 0)
         fail($sformatf("AHB slave answered a transfer not meant for it (select %b trans %b)", t.select, t.trans));
@@ -1257,24 +1336,27 @@ module eca_tb;
   endtask
 
   task automatic release_ahb(bit write, bit [3:0] value);
-    ahb_transfer t;
     hresetn = 1'b1;
-    if (!write)
-      return;
-    t = ahb_new(1'b1, 12'h004, {28'h0, value});
+    if (write)
+      first_access(ahb_new(1'b1, 12'h004, {28'h0, value}));
+  endtask
+
+  // A NONSEQ transfer on the bus from the release of hresetn, so that the
+  // slave takes its address phase in the first cycle.
+  task automatic first_access(ahb_transfer t);
     ahb_address_phase = t;
     ahb_hsel     = 1'b1;
     ahb_htrans   = 2'b10;
-    ahb_haddr    = 12'h004;
-    ahb_hwrite   = 1'b1;
-    ahb_hsize    = 3'd2;
+    ahb_haddr    = t.address;
+    ahb_hwrite   = t.write;
+    ahb_hsize    = t.size;
     ahb_hburst   = 3'b000;
     ahb_hprot    = 4'b0011;
     hready_force = 1'b1;
     while (!t.done && !t.aborted)
       @(posedge hclk);
     if (t.aborted)
-      fail("the CONFIG write in the first cycle after hresetn was lost");
+      fail($sformatf("the %s of %h in the first cycle after hresetn was lost", t.write ? "write" : "read", t.address));
   endtask
 
   // After settling, the core's CONFIG is the AHB side's: an enabled port
@@ -1744,7 +1826,7 @@ module eca_tb;
     old_gap_pct   = 0;
     sweep_span    = 18;
     for (int pass = 0; pass < 3; pass++) begin
-      sweep_kind = pass;
+      sweep_kind = '{pass, pass, pass, pass};
       for (int s = 0; s < NUM_SLICES; s++) begin
         sweep_count[s] = 0;
         sweep_offset[s] = 1;
@@ -1754,10 +1836,185 @@ module eca_tb;
       end
       wait_quiet();
     end
+
+    // chk_ready on slices 0 and 2 and pdl_ready on slices 1 and 3, low for
+    // one cycle at each cycle around the chunk end: the last delta beats,
+    // the CRC beat, which leaves on chk_ alone, and the first beats of the
+    // next chunk. Slices 2 and 3 leave sectors 0 and 7 unmasked, so there
+    // pdl_valid is low on both sides of the boundary.
+    sweep_span = 16;
+    foreach (drop_seen[k, w])
+      drop_seen[k][w] = 0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      sweep_kind[s] = s % 2;
+      sweep_boundary[s] = SECTORS;
+      sweep_count[s] = 0;
+      sweep_offset[s] = 1;
+      place_sweep(s);
+      for (int n = 0; n < sweep_span + 1; n++)
+        send(make_item(s, fresh_key(), s < 2 ? 8'hFF : 8'h7E));
+    end
+    wait_quiet();
+    for (int kind = 0; kind < 2; kind++)
+      if (drop_seen[kind][0] == 0 || drop_seen[kind][1] == 0 || drop_seen[kind][2] == 0)
+        fail($sformatf("%s drops at the chunk end: %0d on the CRC beat, %0d on beat 0, %0d of them with pdl_valid low",
+                       kind == 0 ? "chk_ready" : "pdl_ready", drop_seen[kind][0], drop_seen[kind][1], drop_seen[kind][2]));
     for (int s = 0; s < NUM_SLICES; s++) begin
       sweep_anchor[s] = -1;
       gap_anchor[s] = -1;
     end
+    check_registers_settled();
+  endtask
+
+  // DONE CREDIT
+  // With cpl_ready low the DONE of each chunk backs up in the top, the done
+  // credit stays out and the slice holds the CRC beat of each later chunk.
+  // The DMA engine has seen the ISSUED of six descriptors a slice and keeps
+  // sending. cpl_ready then comes back at once on slice 0, and for one
+  // cycle in 300 or in 400 on slices 1 and 2, less than one completion a
+  // chunk. On slice 3 it is high for one cycle one to eight cycles after
+  // each CRC beat is accepted, and one cycle in 311. Two more descriptors
+  // a slice arrive, whose ISSUED go ahead of the DONE waiting in the top.
+  task automatic test_done_credit();
+    bit [7:0] masks[] = '{8'hFF, 8'h00, 8'h81, 8'hFF, 8'h3C, 8'h01};
+    eca_item  first[NUM_SLICES][$];
+    int       written[NUM_SLICES];
+    dma_delay = 0;
+    check_latency = 1'b0;
+    for (int s = 0; s < NUM_SLICES; s++)
+      for (int n = 0; n < 6; n++) begin
+        eca_item item = make_item(s, fresh_key(), masks[(n + s) % masks.size()], n == 2 ? 8'h80 : 8'h00);
+        first[s].push_back(item);
+        send(item);
+      end
+    foreach (first[s, n])
+      wait_issued(first[s][n]);
+
+    // completions held over several chunk periods
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      cpl_hold[s] = 1'b1;
+      written[s] = written_cycles[s].size();
+      crc_held[s] = 0;
+    end
+    cycles(6 * PERIOD_BOUND);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      note($sformatf("slice %0d: %0d chunks written with cpl_ready low, then the CRC beat held %0d cycles",
+                     s, written_cycles[s].size() - written[s], crc_held[s]));
+      if (crc_held[s] == 0)
+        fail($sformatf("slice %0d: no CRC beat was held back while completions were held, so the run missed its case", s));
+    end
+
+    // completions let go in four ways, with more descriptors behind
+    cpl_hold[0] = 1'b0;
+    cpl_pulse_every[1] = 300;
+    cpl_pulse_every[2] = 400;
+    cpl_pulse_every[3] = 311;
+    cpl_pulse_on_crc[3] = 1'b1;
+    for (int s = 0; s < NUM_SLICES; s++)
+      for (int n = 0; n < 2; n++)
+        send(make_item(s, fresh_key(), n == 0 ? 8'hFF : 8'($urandom), 8'h00, n == 1 ? packet_beats(8) : -1));
+    wait_quiet();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      note($sformatf("slice %0d: CRC beat held back in %0d chunks", s, crc_held_chunks[s]));
+      if ((s == 1 || s == 2) && crc_held_chunks[s] < 3)
+        fail($sformatf("slice %0d: CRC beat held back in %0d chunks while completions trickled out, so the run missed its case",
+                       s, crc_held_chunks[s]));
+      cpl_hold[s] = 1'b0;
+    end
+    check_registers_settled();
+  endtask
+
+  // AHB RESET ALONE
+  // hresetn alone, at its minimum length with scan off, while every slice
+  // moves a chunk and the core holds CONFIG 0x5 with descriptors waiting on
+  // ports 1 and 3. Slice 0 sends its CRC beat and DONE during the reset.
+  // The core keeps its CONFIG, counters and traffic through the reset. A
+  // read of CHUNKS in the first cycle after the reset ends is held until a
+  // snapshot taken after the reset, so it counts that DONE. The AHB side
+  // then sends 0xF, which opens ports 1 and 3 again.
+  task automatic test_ahb_alone();
+    bit [31:0]   value;
+    bit [31:0]   chunks_before;
+    ahb_transfer t;
+    eca_item     first[NUM_SLICES];
+    eca_item     blocked[$];
+    eca_item     item;
+    int          moved[NUM_SLICES];
+    int          fall;
+    int          rise;
+    longint      low;
+    longint      high;
+    dma_delay = 2;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+
+    // a chunk a slice, then port 0 defers a second one on its key
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      first[s] = make_item(s, fresh_key(), 8'hFF);
+      send(first[s]);
+    end
+    send(make_item(0, first[0].key, 8'h0F));
+    foreach (first[s])
+      wait_issued(first[s]);
+    ahb_write(12'h004, 32'h5);
+    #(CONFIG_DELAY + 10.0);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      item = make_item(s, fresh_key(), 8'h3C);
+      send(item);
+      if (s % 2 == 1)
+        blocked.push_back(item);
+    end
+    while (!(out_q[0].size() > 0 && chk_index[0] >= 150))
+      @(posedge clk);
+    ahb_read(12'h010, chunks_before);
+    ahb_read(12'h030, value);
+    ahb_read(12'h00C, value);
+    while (!(out_q[0].size() > 0 && chk_index[0] >= 236))
+      @(posedge clk);
+
+    // the reset, with a counter read on the bus at its end
+    @(posedge hclk);
+    #(hclk_period * (0.05 + 0.9 * ($urandom_range(1000) / 1000.0)));
+    foreach (moved[s])
+      moved[s] = stream_transfers[s];
+    fall = cycle;
+    hresetn = 1'b0;
+    repeat (RESET_CYCLES) @(posedge hclk);
+    #(hclk_period * random_phase());
+    foreach (moved[s])
+      moved[s] = stream_transfers[s] - moved[s];
+    rise = cycle;
+    hresetn = 1'b1;
+    t = ahb_new(1'b0, 12'h010);
+    first_access(t);
+    note($sformatf("hresetn low from core cycle %0d to %0d, beats moved %0d %0d %0d %0d, DONE of slice 0 at %0d, first read %0d after %0d wait states",
+                   fall, rise, moved[0], moved[1], moved[2], moved[3], first[0].t_done, t.rdata, t.waits));
+    foreach (moved[s])
+      if (moved[s] == 0)
+        fail($sformatf("slice %0d moved no beat while hresetn was low", s));
+    order.counter_bounds(order.current, 0, 0, rise, cycle, low, high);
+    if (low <= chunks_before)
+      fail("slice 0 sent no DONE during the AHB reset, so the run missed its case");
+    if (t.rdata < low)
+      fail($sformatf("CHUNKS of slice 0 reads %0d in the first cycle after hresetn, but a snapshot taken after the reset counts %0d",
+                     t.rdata, low));
+    foreach (blocked[i])
+      if (blocked[i].t_accept >= 0 && blocked[i].t_accept <= rise)
+        fail($sformatf("port %0d took a descriptor at core cycle %0d, though the core keeps CONFIG 0x5 through the AHB reset",
+                       blocked[i].port, blocked[i].t_accept));
+    ahb_read(12'h030, value);
+    ahb_read(12'h00C, value);
+    ahb_read(12'h004, value);
+    if (value != 32'hF)
+      fail($sformatf("CONFIG reads %h after the AHB reset, expected f", value));
+
+    // ports 1 and 3 take their descriptors once 0xF has reached the core
+    #(RESEND_DELAY + CONFIG_DELAY);
+    cycles(120);
+    foreach (blocked[i])
+      if (blocked[i].t_accept < 0)
+        fail($sformatf("port %0d took no descriptor after CONFIG 0xF was sent again", blocked[i].port));
+    wait_quiet();
     check_registers_settled();
   endtask
 
@@ -2078,6 +2335,119 @@ module eca_tb;
     check_registers_settled();
   endtask
 
+  // SECTOR PACING
+  // Full masks back to back keep one chunk per 264 cycles whatever the DMA
+  // engine's reaction to ISSUED on either stream: at once on both, sectors at
+  // once and the old chunk late, the reverse, and old_valid raised only after
+  // old_ready is seen. Then sec_valid gaps around every sector end, with the
+  // old chunk at once and without gaps and no backpressure, must keep every
+  // sector within the latency bound. Each first write of a sector there meets
+  // the read of the sector two before it in the same bank.
+  task automatic test_pacing();
+    localparam int CHUNKS = 8;
+    int       old_delay[NUM_SLICES] = '{0, 0, 250, 0};
+    int       sec_delay[NUM_SLICES] = '{0, 250, 0, 0};
+    bit [7:0] masks[] = '{8'hFF, 8'h7F, 8'hFF, 8'h01, 8'hFE, 8'hFF, 8'h80, 8'hFF};
+    int       offsets[] = '{0, -1, 1, 2, -2};
+    eca_item  item;
+    string    reaction;
+
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      old_after_ready[s] = s == 3;
+      for (int n = 0; n < CHUNKS; n++) begin
+        item = make_item(s, fresh_key(), 8'hFF);
+        item.dma_delay = old_delay[s];
+        item.sec_delay = sec_delay[s];
+        send(item);
+      end
+    end
+    wait_quiet();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      int count = written_cycles[s].size();
+      int mean;
+      int longest = 0;
+      // steady state from the third chunk on, rounded up
+      mean = (written_cycles[s][count - 1] - written_cycles[s][2] + count - 4) / (count - 3);
+      for (int i = 3; i < count; i++)
+        if (written_cycles[s][i] - written_cycles[s][i - 1] > longest)
+          longest = written_cycles[s][i] - written_cycles[s][i - 1];
+      reaction = $sformatf("old chunk %0d cycles after ISSUED", old_delay[s]);
+      if (old_after_ready[s])
+        reaction = {reaction, " once old_ready is seen"};
+      note($sformatf("slice %0d, %s, sectors %0d cycles after: chunk period %0d, longest %0d",
+                     s, reaction, sec_delay[s], mean, longest));
+      if (mean > PERIOD_BOUND)
+        fail($sformatf("slice %0d: chunk period %0d cycles with full masks and full streams, above %0d",
+                       s, mean, PERIOD_BOUND));
+      old_after_ready[s] = 1'b0;
+    end
+
+    // gaps of one to three cycles before the last beat of each sector, or
+    // one or two beats either side of it
+    for (int s = 0; s < NUM_SLICES; s++)
+      for (int n = 0; n < CHUNKS; n++) begin
+        bit [7:0] mask = masks[(n + 2 * s) % masks.size()];
+        item = make_item(s, fresh_key(), mask);
+        item.dma_delay = 0;
+        item.sec_delay = 0;
+        for (int k = 0; k < $countones(mask); k++)
+          item.gap_before[sector_end_beat(k) + offsets[(k + n + s) % offsets.size()]] = 1 + (k + 2 * n + s) % 3;
+        send(item);
+      end
+    wait_quiet();
+    report_figures(1'b0);
+    check_registers_settled();
+  endtask
+
+  // SECTOR END DURING A WRITE RETRY
+  // A ready drop of six cycles lets the sector stream run ahead of the chunk
+  // reader, so the first write of sector j waits for the reader to leave the
+  // bank of sector j - 2 and goes in on its last read. A one-cycle drop then
+  // holds that read, the bank refuses the write and the aligner repeats it.
+  // While it does, the packet ends: sec_last on the next beat or the one
+  // after, or sector j is the last one and sec_last comes one or two beats
+  // late. Sector 0 of the next packet is refused the same way after a late
+  // end of a full packet. Slices 0 and 2 drop chk_ready, slices 1 and 3
+  // pdl_ready. Each case starts from idle, so its timing repeats, and the
+  // one-cycle drop is tried at three offsets, of which the middle one is
+  // refused in this design.
+  task automatic test_sector_retry();
+    int       plan[NUM_SLICES][2][2] = '{'{'{4, 1}, '{6, -1}}, '{'{2, 1}, '{7, -2}},
+                                         '{'{7, 1}, '{8, 1}},  '{'{5, 2}, '{8, 2}}};
+    eca_item  item;
+    dma_delay = 0;
+    check_latency = 1'b0;
+    foreach (plan[, p])
+      for (int offset = 1; offset <= 3; offset++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          int       target = plan[s][p][0];
+          int       end_beat = plan[s][p][1];
+          int       first = (PACKET_SECTOR * target + BEAT_BYTES - 1) / BEAT_BYTES;  // beat of the first write
+          bit [7:0] mask = 8'hFF;
+          int       cut = -1;
+          sweep_kind[s] = s % 2;
+          if (target == SECTORS)
+            cut = packet_beats(SECTORS) + 1;
+          else if (end_beat > 0)
+            cut = first + 1 + end_beat;
+          else begin
+            mask = 8'hFF >> (SECTORS - 1 - target);
+            cut = packet_beats(target + 1) - end_beat;
+          end
+          item = make_item(s, fresh_key(), mask, 8'h00, cut);
+          item.stall_anchor = SECTOR_BEATS * (target - 2) + 8;
+          item.stall_length = 6;
+          item.drop_anchor  = SECTOR_BEATS * (target - 1) - 9;
+          item.drop_offset  = offset;
+          send(item);
+          if (target == SECTORS)
+            send(make_item(s, fresh_key(), 8'hFF, 8'h00, 1 + end_beat));
+        end
+        wait_quiet();
+      end
+    check_registers_settled();
+  endtask
+
   // FIGURES AND END OF RUN
 
   task automatic report_figures(bit workload);
@@ -2182,15 +2552,6 @@ module eca_tb;
     poll_on      = 1'b0;
     poll_count   = 0;
     hwm_floor    = 0;
-    sweep_span   = 1;
-    sweep_kind   = 0;
-    dma_delay     = 8;
-    chk_ready_pct = 100;
-    pdl_ready_pct = 100;
-    cpl_ready_pct = 100;
-    sec_gap_pct   = 0;
-    old_gap_pct   = 0;
-    check_latency = 1'b1;
     last_progress = 0;
     for (int s = 0; s < NUM_SLICES; s++) begin
       dsc_item[s]       = null;
@@ -2203,18 +2564,11 @@ module eca_tb;
       cpl_ready_next[s] = 1'b1;
       chk_ready_next[s] = 1'b1;
       pdl_ready_next[s] = 1'b1;
-      hold_last[s]      = 1'b0;
-      release_at[s]     = 0;
-      sweep_anchor[s]   = -1;
-      sweep_offset[s]   = 1;
-      drop_cycle[s]     = -1;
-      sweep_count[s]    = 0;
-      gap_anchor[s]     = -1;
-      gap_cycle[s]      = -1;
       chk_pending[s]    = 1'b0;
       pdl_pending[s]    = 1'b0;
       cpl_pending[s]    = 1'b0;
     end
+    test_defaults();
 
     run_clocks();
     failures = self_test();
@@ -2246,7 +2600,24 @@ module eca_tb;
     end
     cycles(4);
 
-    case (test_name)
+    // a run may name several tests, separated by commas
+    begin
+      string part = "";
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          if (part != test_name)
+            note($sformatf("test %s", part));
+          test_defaults();
+          run_test(part);
+          part = "";
+        end else
+          part = {part, string'(test_name[i])};
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "masks":        test_masks();
       "errors":       test_errors();
@@ -2259,9 +2630,51 @@ module eca_tb;
       "reset_both":   test_reset_both();
       "start":        test_start();
       "random":       test_random();
-      default:        fail($sformatf("no test named %s", test_name));
+      "pacing":       test_pacing();
+      "sector_retry": test_sector_retry();
+      "done_credit":  test_done_credit();
+      "ahb_alone":    test_ahb_alone();
+      default:        fail($sformatf("no test named %s", name));
     endcase
-    finish_run();
-  end
+  endtask
+
+  // Settings that every test starts from
+  function automatic void test_defaults();
+    sweep_span    = 1;
+    sweep_kind    = '{0, 0, 0, 0};
+    dma_delay     = 8;
+    chk_ready_pct = 100;
+    pdl_ready_pct = 100;
+    cpl_ready_pct = 100;
+    sec_gap_pct   = 0;
+    old_gap_pct   = 0;
+    check_latency = 1'b1;
+    max_latency   = 0;
+    latency_count = 0;
+    foreach (drop_seen[k, w])
+      drop_seen[k][w] = 0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      written_cycles[s].delete();
+      hold_last[s]       = 1'b0;
+      release_at[s]      = 0;
+      sweep_anchor[s]    = -1;
+      sweep_offset[s]    = 1;
+      sweep_boundary[s]  = 0;
+      drop_cycle[s]      = -1;
+      stall_end[s]       = -1;
+      sweep_count[s]     = 0;
+      gap_anchor[s]      = -1;
+      gap_cycle[s]       = -1;
+      gap_left[s]        = 0;
+      gap_mark[s]        = -1;
+      old_after_ready[s] = 1'b0;
+      cpl_hold[s]        = 1'b0;
+      cpl_pulse_every[s] = 0;
+      cpl_pulse_on_crc[s] = 1'b0;
+      crc_held[s]        = 0;
+      crc_held_chunks[s] = 0;
+      crc_holding[s]     = 1'b0;
+    end
+  endfunction
 
 endmodule
