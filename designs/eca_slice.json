@@ -57,14 +57,14 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=masks",
-      "+test=errors",
+      "+test=masks,pacing",
+      "+test=errors,sector_retry",
       "+test=conflicts",
       "+test=limits",
-      "+test=backpressure",
+      "+test=backpressure,done_credit",
       "+test=ahb",
       "+test=reset_core",
-      "+test=reset_ahb",
+      "+test=reset_ahb,ahb_alone",
       "+test=reset_both",
       "+test=start +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=random +seed=5"

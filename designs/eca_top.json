@@ -61,14 +61,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=masks",
-      "+test=errors",
+      "+test=masks,pacing",
+      "+test=errors,sector_retry",
       "+test=conflicts",
       "+test=limits",
-      "+test=backpressure",
+      "+test=backpressure,done_credit",
       "+test=ahb",
       "+test=reset_core",
-      "+test=reset_ahb",
+      "+test=reset_ahb,ahb_alone",
       "+test=reset_both",
       "+test=start +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=random +seed=5"
