@@ -7,6 +7,16 @@ failing case. A second set of cases (R2) was found later by reading the plan
 and the requirements, and the protocol models added their own (M). Bench runs
 are named by their ``+test=`` argument in ``designs/eca_top.json``.
 
+The registered stall with its two-beat output skid (R3-1) changed the
+architecture after that review, so it was reviewed again by reading alone,
+from the requirements, the documents and the RTL. That review worked six
+cases through it: readies falling apart or toggling around the CRC beat and
+``pdl_last``, a stall at a sector's first read, a repeated read against a
+write, a stall when the CRC verdict arrives and across a mask-zero
+descriptor, a reset with beats in the skid, and the throughput with the
+8-cycle sector-to-delta path. It found no serious fault. Its findings and
+the cases it did not reach are R3-2 to R3-7.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -169,3 +179,57 @@ are named by their ``+test=`` argument in ``designs/eca_top.json``.
        skid with a stall that assumes two edges ran at 385.5 cycles a chunk.
      - Run ``backpressure`` (one-cycle drops at each offset around every
        sector boundary, long stalls)
+   * - R3-2
+     - The ``backpressure`` run dropped the readies only around sector
+       boundaries 1 to 7, so the paired-transfer rule was never tested where
+       ``pdl_valid`` is low (the first beat of the next chunk and the CRC
+       beat).
+     - Minor
+     - One-cycle drops at boundary 0 and at the CRC beat, for ``chk_ready`` and
+       ``pdl_ready`` separately.
+     - Run ``backpressure`` (drops across every chunk end, ``chk_ready`` on
+       slices 0 and 2 and ``pdl_ready`` on 1 and 3, mask 0x7E on slices 2 and
+       3 so that ``pdl_valid`` is low there, and a check that drops of each
+       kind landed on the CRC beat and on beat 0)
+   * - R3-3
+     - DR-8 still gave a one-beat skid, against R3-1, the plan and the RTL,
+       and R3-1 called 385.5 cycles a chunk half the rate.
+     - Minor
+     - DR-8 and R3-1 corrected in this table.
+     - This table
+   * - R3-4
+     - The plan said every stage is held by the registered stall, but the
+       output register's refill and its clock-gate enables take the live
+       ``chk_ready`` and ``pdl_ready`` in their own cycle.
+     - Minor
+     - The plan's backpressure section states it. The path from the north
+       ready pins to the clock-gate enables is timed within the 500 ps input
+       budget (``pdl_ready`` to the lanes gate +103.2 ps at SS).
+     - Slice sign-off timing, run record "Worst paths of the signed-off
+       layouts"
+   * - R3-5
+     - Not reached by the review: the ``done_`` credit in the top while the
+       CRC beat is held over several chunks with ``cpl_ready`` low.
+     - Open case
+     - None needed so far.
+     - Run ``backpressure,done_credit`` (``cpl_ready`` low with six
+       descriptors outstanding a slice and the CRC beat held about 300
+       cycles, then completions released at once, one every 300 to 400
+       cycles, or 1 to 8 cycles after each CRC beat)
+   * - R3-6
+     - Not reached by the review: an early or a late ``sec_last`` while a
+       sector's first write is retried after a bank-busy refusal.
+     - Open case
+     - None needed so far.
+     - Run ``errors,sector_retry`` (a ready drop makes the bank refuse a
+       sector's first write, and the packet ends one or two beats later or
+       past its last sector while the write is retried)
+   * - R3-7
+     - Not reached by the review: a reset of the AHB domain alone in
+       mid-traffic with scan off.
+     - Open case
+     - None needed so far.
+     - Run ``reset_ahb,ahb_alone`` (``hresetn`` of minimum length while
+       every slice moves beats and a ``done_`` falls inside the reset,
+       ``scan_en`` and ``test_mode`` at 0, a counter read in the first cycle
+       after the reset, enables restored by the core's resend)
