@@ -88,7 +88,7 @@ Notes by check
        (``eca_sector_aligner.sv`` line 137, ``first_beat`` inverted), and
        the draw passed.
      - It only stretches the chunk period within the allowed 264 cycles
-       (``runs.rst``).
+       (run table, Surviving mutants).
    * - size
      - Counts synthesized cells less buffers and ties (20,988 and 18,826)
        against the planned figure of the limits files (54,000 and 30,000).

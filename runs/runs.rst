@@ -2,10 +2,11 @@ Runs
 ====
 
 One row per run that decided something. Timing is at SS, 0.63 V, 100 C in
-the functional mode with 5% derates and 30 ps of setup uncertainty. Hold is
-at the slow corner before the clock tree, so it says little until the tree
-is built. Placement figures use placement parasitics, and no row here has
-been routed.
+the functional mode with 5% derates and 30 ps of setup uncertainty. Hold of
+a placed run is at the slow corner before the clock tree, so it says little
+until the tree is built, and placement figures use placement parasitics.
+Hold of a routed run is the worst over both modes at FF, with sign-off's
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -108,14 +109,29 @@ excerpt of the passing one is kept beside it.
 Surviving mutants
 -----------------
 
-The sign-off draws at both levels catch every mutant. Two mutants of other
-draws (``--seed 2`` at the top and the slice's own draw) survive, and no test
-at the ports can fail them:
+The top's sign-off draw catches every mutant. Two mutants survive, one in
+the slice's own draw and one in the top's ``--seed 2`` draw, and no test at
+the ports can fail them:
 
 * ``eca_sector_aligner.sv`` line 137, ``first_beat`` inverted in
-  ``reader_leaving``: a sector's first write waits until the reader has left
-  the bank. The full-mask chunk period rises from 261 to 264 cycles, which
-  the specification still allows.
+  ``reader_leaving``: a sector's first write waits one more cycle when it
+  meets the last read of the sector two before it in the same bank. The
+  ``pacing`` test was written to fail it. It sends full masks back to back
+  with the DMA engine's reaction to ISSUED varied on each stream (both at
+  once, the old chunk 250 cycles late, the sectors 250 cycles late, and
+  ``old_valid`` raised only after ``old_ready`` is seen), then ``sec_valid``
+  gaps of one to three cycles around every sector end. Every full-stream
+  pattern gives 261 cycles a chunk on the RTL and exactly 264 on the mutant,
+  mean and longest alike. With gaps the periods are 311 and 313, and the
+  latency is 8 cycles for both, also over 40 random gap seeds. The wait
+  happens once per sector pair, four times a chunk, so the period of a full
+  chunk can reach 260 + 4 = 264 but not more, and the 264-cycle bound holds
+  only for full masks and full streams without backpressure, where the slice
+  runs in one steady state whatever the DMA engine's reaction. The extra
+  cycle comes before the first write, so the sector's last beat and its
+  first delta beat move together and the latency stays 8, and the interlock
+  only gets stricter, so the data cannot go wrong. The mutant therefore
+  changes only timing within the specification's bounds.
 * Top entry 9, count reset at allocation stuck: a FREE entry's count is
   always zero, and nothing can name a FREE entry, so the reset changes
   nothing. The checker's proof stayed undecided.
