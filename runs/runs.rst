@@ -78,6 +78,50 @@ extraction.
      - 0 router violations
      - 18,845 synthesized, 28,774 placed
      - 75.8% of the core, slices included
+   * - eco-1
+     - 509ac02
+     - both
+     - ECO stage on the routed databases: nothing to repair, unchanged
+     - +88.0 / +18.4 (flow's own)
+     - 0
+     - +10.2 / +10.0 (flow's own)
+     - none at global route
+     - 0 router violations
+     - unchanged
+     - unchanged
+   * - eco-2
+     - 509ac02
+     - ``eca_slice``
+     - ECO stage trial with a 15 ps hold margin, scratch copy
+     - +88.0 (flow's own)
+     - 0
+     - +14.0 (flow's own)
+     - none
+     - 0 router violations
+     - 199 cells added, 27 resized
+     - not measured
+   * - release-1
+     - f82dc81
+     - ``eca_slice``
+     - clean clone, routed, ``make signoff`` with record and release runs: SIGNOFF PASS
+     - +90.7
+     - 0
+     - +9.3 (FF)
+     - none at global route
+     - 0 router violations
+     - 21,013 synthesized, 25,809 placed
+     - 71.7% of the core, macros included
+   * - release-1
+     - f82dc81
+     - ``eca_top``
+     - clean clone, routed, ``make signoff`` with record and release runs: SIGNOFF PASS
+     - +30.2
+     - 0
+     - +9.9
+     - none at global route
+     - 0 router violations
+     - 18,845 synthesized, 28,774 placed
+     - 75.8% of the core, slices included
 
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
@@ -143,7 +187,16 @@ Clean rebuild
 both levels from synthesis to GDS and ran the sign-off command on each
 level and the project's own checks in 32 min 48 s. Both levels gave SIGNOFF
 PASS, and the record check found every figure within 2% of
-``runs/signoff.csv``. Every project check passed: withdrawn shape, floorplan,
-four-state reset at both levels, scan shift at both levels, flat timing and
-the NoC tracks, each with its refusal where it has one. The clock-tree check
-was added after that clone and ran on its own on the same layouts.
+``runs/signoff.csv``.
+
+The release run release-1 repeated it on a clean clone of f82dc81, the ECO
+stage and the clock-tree check included, with ``--record``, then ran the
+sign-off command with the release bars at each level and built and read back
+the hand-off views. Every step passed. Its record is "Release run of 1.0".
+
+The ECO stage's runs eco-1 and eco-2 are recorded in "ECO stage on the
+routed database", the hand-off views in "Hand-off views of both levels", the
+worst paths of the signed-off layouts in "Worst paths of the signed-off
+layouts", and the notes of the runs and the placed cells by class in
+"Sign-off notes and cell counts". The pictures in this folder are drawn by
+``make pictures`` from the final layouts.
