@@ -12,8 +12,10 @@ and how the block is built in the plan (Njombe-ECA design plan).
 
 Both levels are signed off on their routed layouts, the slice in run
 signoff-slice-1 (commit 7c307ef) and the top in run signoff-top-2 (commit
-d456ace), and ``make signoff`` on a clean clone of cd9b4fe passed again (the
-run table, Runs). Figures below come from those runs unless another source is named.
+d456ace). The release run release-1, on a clean clone of f82dc81, rebuilt
+both layouts byte for byte and passed again, with the release bars applied
+(the run table, Runs, and the run record "Release run of 1.0"). Figures
+below come from those runs unless another source is named.
 
 Outline
 -------
@@ -307,7 +309,7 @@ Chains      Where                              Clock     Flops a chain
 
 ``make scan-shift-slice scan-shift-top`` shifts every chain at the shift
 period of 10 ns (100 MHz) on the placed netlists. It passed on all 114 chains
-in the clean rebuild of cd9b4fe.
+in release-1.
 
 In functional use the chip must hold ``scan_en`` and ``test_mode`` at 0.
 ``test_mode`` at 1 hands each raw reset straight to the flops, past the
@@ -401,8 +403,9 @@ Everything is built from the checkout into ``build/``, which starts empty and
 is never committed. ``make signoff`` builds the platform copy without the
 withdrawn SRAM shape, synthesizes and lays out both levels to GDS, writes the
 slice's views, and runs the sign-off command on each level and then the
-project's own checks. On a clean clone of cd9b4fe it took 32 min 48 s.
-``make handoff`` then writes the views above from those layouts.
+project's own checks. In release-1 it took 51 min 31 s on 8 threads, with
+the slice's release run beside it. ``make handoff`` then writes the views
+above from those layouts.
 
 The tools, their versions and which one runs each step are listed in the
 tool notes (Tools) in ``tools/``, section Which tool runs each step. The open

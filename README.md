@@ -12,55 +12,100 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 
 <img src="runs/eca_top_routed.png" width="400" alt="Routed top up to M6, supply mesh hidden: west column, 2x2 slice array, crossing buffers in the channels, port strips">
 
-Both levels are signed off: the routed slice and the routed top each give
-SIGNOFF PASS in a whole run of the sign-off command (runs signoff-slice-1
-and signoff-top-2), and the project's own checks pass on those layouts. The
-RTL is frozen at 7c307ef. The figures below rest on the SRAM's typical-only
-timing view and on the kit's decks as far as they go (see Open points).
+Release 1.0 is signed off: on a clean clone of f82dc81, `make signoff` gave
+SIGNOFF PASS at both levels, every project check passed, and the sign-off
+command passed again at both levels with the release bars applied (run
+release-1). The figures rest on the SRAM's typical-only timing
+view and on the kit's decks as far as they go (see Open points).
 
 ## Targets and results
 
+Release run release-1 is `make signoff SIGNOFF_FLAGS=--record`, `make
+handoff handoff-check` and `signoff run --release` at each level on a clean
+clone of f82dc81 (run record "Release run of 1.0" in runs/).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with 5% OCV | 1.0 ns, setup and hold met in both modes at SS and FF | slice setup +90.7 ps, hold +9.3 ps; top setup +30.2 ps, hold +9.9 ps | signoff-slice-1 (7c307ef), signoff-top-2 (d456ace) |
-| Flat timing across the hierarchy | met | setup +30.2 ps (func SS), hold +9.3 ps (func FF) | `make flat-timing` on signoff-top-2 |
-| Chunk period per slice | 264 cycles or less | 261 cycles | bench run workload, signoff-top-2 |
-| Sector-to-delta latency | 10 cycles or less | 8 cycles | bench run workload, signoff-top-2 |
-| Static IR drop per rail | 3% in all, 1.0% slice, 2.0% top | slice 0.67% VDD, 0.69% VSS; top 1.89% VDD, 1.87% VSS; 2.58% in all | signoff-slice-1, signoff-top-2 |
-| Clock skew at port registers | 5% of the period or 30 ps | slice 27.9 ps, top 8.4 ps | signoff-slice-1, signoff-top-2 |
-| Clock insertion and skew at SS | skew within 5% of the period | slice 171 to 211 ps, skew 39.8 ps; top 337 to 351 ps, skew 13.8 ps | `make clock-trees` on signoff-top-2 |
-| SLVT share | at most 28% of cells per level | slice 0.2%, top 4.7% of the final netlists' cells | `scripts/cell_counts.tcl` on the signed-off netlists |
-| Cells | slice about 27,000, top about 15,000, total about 123,000 | synthesized slice 21,013, top 18,845, all levels 102,778 | signoff-top-2 |
-| Slice utilization | 52% of the placeable area | 52.7% at the floorplan | `make check-floorplan` on signoff-slice-1's layout |
-| Top outline | about 4:3, channels 10 um or less | 332.7 x 250.0 um (1.33), channels 8.9 and 7.0 um | signoff-top-2 |
-| NoC tracks | every third M7 track free | 1,733 tracks reserved, 0 violations | `make check-noc` on signoff-top-2 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff-slice-1, signoff-top-2 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (top draw) | signoff-top-2 |
-| Scan chains | at most 500 flops, one clock each | 24 slice chains of 199 to 200, 18 top chains of 300 to 357, all shift | `make scan-shift-slice scan-shift-top` |
-| Withdrawn 256x128 SRAM | named in no netlist, LEF or DEF | none in 583 files | `make check-withdrawn` |
+| Core clock at SS, 0.63 V, 100 C with 5% OCV | 1.0 ns, setup and hold met in both modes at SS and FF | slice setup +90.7 ps, hold +9.3 ps; top setup +30.2 ps, hold +9.9 ps | release-1 |
+| Flat timing across the hierarchy | met | setup +30.2 ps (func SS), hold +9.3 ps (func FF) | release-1, `make flat-timing` |
+| Chunk period per slice | 264 cycles or less | 261 cycles | release-1, bench run workload, both levels |
+| Sector-to-delta latency | 10 cycles or less | 8 cycles | release-1, bench run workload, both levels |
+| Static IR drop per rail | 3% in all, 1.0% slice, 2.0% top | slice 0.67% VDD, 0.69% VSS; top 1.89% VDD, 1.87% VSS; 2.56% and 2.55% added | release-1 |
+| Clock skew at port registers | 50 ps | slice 27.9 ps, top 8.4 ps (func SS) | release-1 |
+| Clock insertion and skew at SS | skew within 5% of the period | slice 171 to 211 ps, skew 39.8 ps; top 337 to 351 ps, skew 13.8 ps | release-1, `make clock-trees` |
+| SLVT share | at most 28% of cells per level | slice 0.2% (57 of 25,809), top 3.8% (1,086 of 28,774) of the placed cells; 0.2% and 4.7% with taps, decaps and fillers | release-1, final netlists |
+| Cells (placed, as the specification counts) | about 123,000: slice about 27,000, top about 15,000 | slice 25,809, top 28,774, 132,010 over the hierarchy (synthesized 21,013, 18,845 and 102,897) | release-1 |
+| Slice outline and utilization | 52% of the placeable area, die at most 14,000 um2 | 52.7% at the floorplan, 13,999 um2 | release-1, `make check-floorplan` |
+| Top outline | about 4:3, channels 10 um or less, die at most 83,200 um2 | 332.7 x 250.0 um (1.33), channels 8.7 and 7.0 um, 83,194 um2 | release-1 |
+| NoC tracks | every third M7 track free | 1,733 tracks reserved, 0 violations | release-1, `make check-noc` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | release-1 |
+| Mutants | 85% of all, 70% of control | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | release-1 |
+| Scan chains | at most 500 flops, one clock each | 24 slice chains of 199 to 200, 18 top chains of 300 to 357, all shift | release-1, `make scan-shift-slice scan-shift-top` |
+| Withdrawn 256x128 SRAM | named in no netlist, LEF or DEF | none | release-1, `make check-withdrawn` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reports | 67 files a level; top read-back equals sign-off to 0.1 ps | release-1, `make handoff handoff-check` |
 
-Figures of each run are in [runs/runs.rst](runs/runs.rst) and
-[runs/signoff.csv](runs/signoff.csv).
+Figures of every run are in the run table ([Runs](runs/runs.rst)) and in
+[runs/signoff.csv](runs/signoff.csv). `NUM_PARITY` is 4, the planned value
+and the top of the accepted range of 2 to 4. The placed count is 7% over
+the specification's estimate: the slice is 4% under it, and the top is over
+because of the 1,820 crossing buffers and 2,583 port buffers that the
+floorplan asks for, and 26% more logic of its own than the estimate.
+Nothing was added to reach a size.
 
-`NUM_PARITY` stays at 4, the planned value and the top of the accepted range
-of 2 to 4. The slice came out at 21,013 cells against about 27,000 in the
-plan, so 4 is the setting nearest the planned size. The total is 16% under
-the estimate, and nothing was added to reach it.
+## Release 1.0
+
+Release 1.0 is commit f82dc81. It closes the trial netlist's work: both
+levels signed off with the outline goals of the locked limits, the ECO
+stage in the flow, the hand-off views with their manifest and read-back,
+and the integration notes (Njombe-ECA integration notes). The RTL has been
+frozen since 7c307ef.
+
+- `signoff run --release` passed at both levels with nothing open, and
+  `signoff/pending` and `tb/pending` are empty.
+- Worst paths, what limits them and what would be tried next are in the run
+  record "Worst paths of the signed-off layouts". The top's +30.2 ps is the
+  tracker's in-use count, the slice's +90.7 ps a scan input through hold
+  buffers, and the +9.3 ps of hold an SRAM data input.
+- Every note of the sign-off runs is listed by check in the run record
+  "Sign-off notes and cell counts", with the placed cells by class.
+
+To rebuild and hand off from a clean checkout:
+
+    make signoff          # both levels to GDS, sign-off and the project's checks
+    make handoff          # views into build/handoff/LEVEL/, with MANIFEST.csv
+    make handoff-check    # the top's views read back against sign-off
 
 ## Open points
 
 - The SRAM has only a typical timing view (derated 10%) and no layout in the
   kit, so SRAM paths, power and IR drop are estimates, and DRC and LVS treat
-  it as a black box.
-- ASAP7 has no LVS deck: sign-off traces metal and vias to the cells' pins.
-  Its DRC deck runs on a sample of windows, and markers in rules that stock
-  blocks also break are not judged.
-- Two mutants outside the sign-off draws survive with a written reason: one
-  changes only timing inside the allowed chunk period, the other resets a
-  count that is already zero (runs/runs.rst).
-- `make signoff` ran as one command on a clean clone of cd9b4fe (32 min 48 s):
-  both levels SIGNOFF PASS, the record within 2%, every project check passed
-  (runs/runs.rst). The clock-tree check came after that clone.
+  it as a black box. The worst hold (+9.3 ps) is an SRAM data input and rests
+  on that view's flat 50 ps hold.
+- ASAP7 has no LVS deck: sign-off traces metal and vias to the pins of the
+  cells, SRAMs and slices, and extracts no device. Its DRC deck ran on a
+  sample of windows (36 of 154 in the slice, 177 of 884 at the top), and
+  markers in rules that stock blocks also break are not judged. The kit has
+  no antenna rules.
+- One set of RC rules serves SS and FF. Neither Liberty nor the SDC limits
+  fanout.
+- Equivalence is proved with `scan_en` at 0 and without `scan_out`, and some
+  compare points rest on random cycles (68 of the slice's CRC state, 5 of
+  the top's in-use count). Scan is covered by the project's scan shift
+  simulation.
+- Crossings are checked by structure. Shift mode was not searched, and the
+  raw `rst_n` entries stand with a reason and were not verified. Only the
+  shift mode of scan was timed, no capture mode.
+- Power comes from the workload run without cell delays, so glitch power is
+  left out, and IR drop is static with ideal supplies at the pins. At the
+  top each slice counts with its own run's 71.68 mW.
+- The line-137 mutant of the sector aligner survives the slice's draw: it
+  changes only timing within the specification's bounds (run table,
+  Surviving mutants). A second survivor of another top draw resets a count
+  that is already zero.
+- The tracker's lookup-register stage is not in the Murphi model (review
+  row M-3) and is covered by the bench only.
+- The top's hand-off Liberty leaves out the clock-crossing exceptions, so
+  those paths look like single-cycle paths at chip level.
 
 ## Layout
 
@@ -69,12 +114,16 @@ the estimate, and nothing was added to reach it.
 - `tb/` holds the reference model and the self-checking testbench.
 - `model/` holds the Murphi models of the ordering protocol.
 - `constraints/` holds the SDC of each level, by mode (`SIGNOFF_MODE`).
-- `flow/` holds the floorplan, power, scan, placement and routing stages.
+- `flow/` holds the floorplan, power, scan, placement, routing, ECO and
+  hand-off stages.
 - `signoff/` holds the sign-off configuration, the locked limits and the
   open items. `designs/` holds each level's design description.
-- `doc/` holds the plan, the interface specification and the review table.
+- `doc/` holds the plan, the interface specification, the integration notes
+  and the review table.
+- `runs/` holds the run table, the run records, report excerpts and layout
+  pictures (drawn by `make pictures`).
 - `tools/` holds everything that names the synthesis, layout, simulation and
-  equivalence tools, with their versions ([tools/README.rst](tools/README.rst)).
+  equivalence tools, with their versions (see [Tools](tools/README.rst)).
 - `tests/cases/` holds the project's own test inputs and bad inputs.
 
 ## Use
@@ -84,14 +133,21 @@ bench with mutants, the slice flow through the placed-design check,
 equivalence of the placed slice with the RTL, the early sign-off of both
 levels and the project's own checks, each with its refusal on a bad input.
 
-- `make synth` synthesizes both levels.
-- `make place` takes both levels through placement.
-- `make model` runs the protocol models (outside CI, about 5 minutes).
-- `make signoff` rebuilds both levels to GDS and runs the sign-off command
-  on each level and the project's own checks (outside CI, about an hour).
+- `make synth` synthesizes both levels, `make place` takes them through
+  placement.
+- `make signoff` rebuilds both levels to GDS, ECO stage included, and runs
+  the sign-off command on each level and the project's own checks (outside
+  CI, about 50 minutes on 8 threads). `SIGNOFF_FLAGS=--record` renews
+  `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
+  bars, which compare every figure with it.
+- `make handoff` writes the hand-off views of both levels into
+  `build/handoff/` with a manifest, and `make handoff-check` reads the top's
+  views back and compares its slacks with sign-off's.
+- `make pictures` draws the layout pictures, `make model` runs the protocol
+  models (outside CI, about 5 minutes), and `make sim` runs the bench alone.
 
-The project needs the installed tools named in [tools/README.rst](tools/README.rst),
-the machine's `signoff` command (the project's sign-off), Verilator, Yosys,
-OpenROAD, KLayout, the ORFS ASAP7 platform in `$FLOW_HOME` and, for
-`make model`, Debian's `rumur`. Results land under `build/`, which starts
-empty.
+The project needs the installed tools named in the tool notes
+([Tools](tools/README.rst)), the machine's `signoff` command (the project's
+sign-off), Verilator, Yosys, OpenROAD, KLayout, the ORFS ASAP7 platform in
+`$FLOW_HOME` and, for `make model`, Debian's `rumur`. Results land under
+`build/`, which starts empty.
