@@ -60,8 +60,8 @@ stage in the flow, the hand-off views with their manifest and read-back,
 and the integration notes (Njombe-ECA integration notes). The RTL has been
 frozen since 7c307ef.
 
-- `signoff run --release` passed at both levels with nothing open, and
-  `signoff/pending` and `tb/pending` are empty.
+- `signoff run --release` passed at both levels with nothing open. No
+  `signoff/pending` file exists and `tb/pending` is empty.
 - Worst paths, what limits them and what would be tried next are in the run
   record "Worst paths of the signed-off layouts". The top's +30.2 ps is the
   tracker's in-use count, the slice's +90.7 ps a scan input through hold
