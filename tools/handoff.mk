@@ -4,7 +4,7 @@
 include flow/handoff.mk
 
 $(HANDOFF_DIR)/eca_top/eca_top.lef: flow/top_abstract.tcl $(PNR_COMMON)
-	$(call handoff_need,$(TOP_FINAL).odb)
+	$(call handoff_need,$(HANDOFF_TOP_FINAL).odb)
 	@mkdir -p $(@D) $(HANDOFF_WORK_DIR)/eca_top
 	$(call handoff_env,eca_top) ABSTRACT_LEF=$@ PLAIN_LEF=$(HANDOFF_WORK_DIR)/eca_top/eca_top_plain.lef \
 	  $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(HANDOFF_WORK_DIR)/eca_top/abstract.log flow/top_abstract.tcl >/dev/null 2>&1 \
