@@ -12,6 +12,13 @@ include tools/sims.mk
 include model/model.mk
 include flow/layout.mk
 include flow/checks.mk
+include tools/eco.mk
+
+# Release 1.1 hands off the ECO'd top beside release 1.0's slice.
+HANDOFF_TOP_FINAL := $(ECO1_PNR)/15_final
+HANDOFF_TOP_GDS := $(ECO1_GDS)
+HANDOFF_TOP_RUN := eca_top_eco1
+HANDOFF_RELEASE := release 1.1 (ECO 1, saturating error counters)
 include tools/handoff.mk
 
 SIGNOFF ?= signoff
@@ -56,10 +63,14 @@ checks:
 # has a folder of its own.
 CI_DIR := build/ci
 
-.PHONY: bench early-slice early-top
+.PHONY: bench bench-eco1 early-slice early-top
 
 bench:
 	$(SIGNOFF) run signoff/eca_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
+
+# The ECO's configuration on the patched copy.
+bench-eco1: eco1-src
+	$(SIGNOFF) run signoff/eca_top_eco1.toml --only lock,design,bench --out $(CI_DIR)/bench_eco1
 
 early-slice: $(PNR_DIR)/eca_slice/9_check_placed.odb
 	$(SIGNOFF) run signoff/eca_slice.toml --early $(PNR_DIR)/eca_slice/8_place.def --out $(CI_DIR)/early_slice
@@ -68,16 +79,19 @@ early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/eca_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_top
 
 # CONTINUOUS INTEGRATION
-# The bench and mutants run beside the flow; both must pass.
+# The benches and mutants run beside the flow; all must pass.
 ci:
 	mkdir -p $(CI_DIR)
 	$(MAKE) bench >$(CI_DIR)/bench.log 2>&1 & bench_pid=$$!; \
+	$(MAKE) bench-eco1 >$(CI_DIR)/bench_eco1.log 2>&1 & eco_pid=$$!; \
 	$(MAKE) checks platform synth-slice place-slice check-placed-refuses check-floorplan check-floorplan-refuses \
 	  equiv-slice equiv-refuses early-slice views-slice synth-top early-top check-withdrawn; flow_status=$$?; \
 	wait $$bench_pid; bench_status=$$?; \
+	wait $$eco_pid; eco_status=$$?; \
 	tail -40 $(CI_DIR)/bench.log; \
-	echo "flow $$flow_status, bench $$bench_status"; \
-	test $$flow_status -eq 0 -a $$bench_status -eq 0
+	tail -20 $(CI_DIR)/bench_eco1.log; \
+	echo "flow $$flow_status, bench $$bench_status, ECO bench $$eco_status"; \
+	test $$flow_status -eq 0 -a $$bench_status -eq 0 -a $$eco_status -eq 0
 
 # QUICK BENCH
 # The bench in Verilator alone, without the sign-off command's other checks.
@@ -99,23 +113,27 @@ sim: $(BENCH_DIR)/Veca_tb
 	done
 
 # WHOLE SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on each
-# level and the project's own checks. Each part runs even when one before it
-# failed, so one pass shows every miss; the target fails if any did.
+# Every level from a clean checkout to GDS and the ECO on the released top,
+# then the sign-off command on the slice, the released top and the ECO'd top,
+# and the project's own checks on both tops. Each part runs even when one
+# before it failed, so one pass shows every miss; the target fails if any
+# did.
 SIGNOFF_DIR := build/signoff_all
 SIGNOFF_FLAGS ?=                  # --record renews runs/signoff.csv, or --release applies the release bars
 PROJECT_CHECKS := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-shift-slice scan-shift-top \
-  flat-timing flat-timing-refuses check-noc check-noc-refuses clock-trees clock-trees-refuses
+  flat-timing flat-timing-refuses check-noc check-noc-refuses clock-trees clock-trees-refuses \
+  xcheck-eco1 scan-shift-eco1 flat-timing-eco1 check-noc-eco1 clock-tree-eco1
 
 .PHONY: signoff layouts
 layouts:
-	$(MAKE) platform synth-slice route-slice gds-slice views-slice synth-top route-top gds-top
+	$(MAKE) platform synth-slice route-slice gds-slice views-slice synth-top route-top gds-top synth-eco1 eco1
 
 signoff: layouts
 	mkdir -p $(SIGNOFF_DIR)
 	set -o pipefail; status=0; \
 	$(SIGNOFF) run signoff/eca_slice.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_slice.log || status=1; \
 	$(SIGNOFF) run signoff/eca_top.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_top.log || status=1; \
+	$(SIGNOFF) run signoff/eca_top_eco1.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_top_eco1.log || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check >$(SIGNOFF_DIR)/$$check.log 2>&1 && echo "PASS  $$check" || { echo "FAIL  $$check"; status=1; }; \
 	done; \

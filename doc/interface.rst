@@ -410,9 +410,16 @@ transfer in progress, also during reset.
      - 0
      - DONE completions of slice ``s`` with the framing flag
 
-Counters are 32 bits wide and wrap. They count in the core clock domain,
-within 4 core cycles of the event at the ports (a DONE leaving on ``cpl_``, or
-a descriptor deferred). Unused bits of every register read 0.
+Counters are 32 bits wide. They count in the core clock domain, within 4
+core cycles of the event at the ports (a DONE leaving on ``cpl_``, or a
+descriptor deferred). Unused bits of every register read 0.
+
+CHUNKS and CONFLICTS wrap from 0xFFFFFFFF to 0, because software reads them as
+differences. From release 1.1 on, CRC_ERRORS and FRAMING_ERRORS saturate: a
+count stops at 0xFFFFFFFF, so that a persistent fault never reads back as a
+small count. One DONE can add up to eight failed sectors to CRC_ERRORS, and an
+addition that would pass 0xFFFFFFFF leaves 0xFFFFFFFF. Release 1.0 wraps all
+four counters.
 
 STATUS, DEFER_HWM and the counters reach ``hclk`` as one snapshot, taken in a
 single core cycle and carried by a request and acknowledge handshake whose

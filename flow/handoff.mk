@@ -9,13 +9,18 @@ HANDOFF_WORK_DIR ?= build/handoff_work
 SLICE_FINAL ?= $(PNR_DIR)/eca_slice/14_final
 TOP_FINAL ?= $(PNR_DIR)/eca_top/14_final
 SIGNOFF_OUT ?= build/signoff
+HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
+HANDOFF_TOP_GDS ?= $(TOP_GDS)
+HANDOFF_TOP_RUN ?= eca_top
+HANDOFF_RELEASE ?= release 1.0
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 HANDOFF_LEVELS := eca_slice eca_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-handoff_final = $(if $(filter eca_top,$(1)),$(TOP_FINAL),$(SLICE_FINAL))
+handoff_final = $(if $(filter eca_top,$(1)),$(HANDOFF_TOP_FINAL),$(SLICE_FINAL))
+handoff_run = $(if $(filter eca_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
 handoff_blocks = $(if $(filter eca_top,$(1)),BLOCK_LEFS=$(HANDOFF_DIR)/eca_slice/eca_slice.lef)
 # $(1) level, $(2) corner. The hand-off timing views are functional only,
 # so the top's constraints and its read-back take the slice views that the
@@ -38,9 +43,9 @@ HANDOFF_REPORTS := report.json $(addprefix ir/,VDD.voltage.csv VSS.voltage.csv V
 .PHONY: $(addprefix handoff-reports-,$(HANDOFF_LEVELS))
 $(addprefix handoff-reports-,$(HANDOFF_LEVELS)): handoff-reports-%:
 	@for report in $(HANDOFF_REPORTS); do \
-	  test -f $(SIGNOFF_OUT)/$*/$$report || { echo "hand-off: no $(SIGNOFF_OUT)/$*/$$report"; exit 1; }; \
+	  test -f $(SIGNOFF_OUT)/$(call handoff_run,$*)/$$report || { echo "hand-off: no $(SIGNOFF_OUT)/$(call handoff_run,$*)/$$report"; exit 1; }; \
 	  mkdir -p $(HANDOFF_DIR)/$*/reports/$$(dirname $$report); \
-	  cp $(SIGNOFF_OUT)/$*/$$report $(HANDOFF_DIR)/$*/reports/$$report; \
+	  cp $(SIGNOFF_OUT)/$(call handoff_run,$*)/$$report $(HANDOFF_DIR)/$*/reports/$$report; \
 	done
 
 # COPIES OF BUILT VIEWS
@@ -52,9 +57,9 @@ $(HANDOFF_DIR)/eca_slice/eca_slice.gds:
 	cp $(SLICE_GDS) $@
 
 $(HANDOFF_DIR)/eca_top/eca_top.gds:
-	$(call handoff_need,$(TOP_GDS))
+	$(call handoff_need,$(HANDOFF_TOP_GDS))
 	@mkdir -p $(@D)
-	cp $(TOP_GDS) $@
+	cp $(HANDOFF_TOP_GDS) $@
 
 $(HANDOFF_DIR)/eca_slice/eca_slice.lef:
 	$(call handoff_need,$(SLICE_LEF))
@@ -91,7 +96,8 @@ handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK_DIR)
 	$(MAKE) --no-print-directory handoff-views
 	$(PYTHON_EXE) scripts/handoff_manifest.py --views $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) \
-	  --layout eca_slice=$(SLICE_FINAL).def eca_top=$(TOP_FINAL).def
+	  --layout eca_slice=$(SLICE_FINAL).def eca_top=$(HANDOFF_TOP_FINAL).def \
+	  --run eca_slice=eca_slice eca_top=$(HANDOFF_TOP_RUN) --release '$(HANDOFF_RELEASE)'
 
 # READ-BACK
 # A fresh OpenROAD session a mode and corner reads the top's hand-off views,
@@ -110,13 +116,13 @@ handoff-check:
 	mkdir -p $(READBACK_DIR)
 	test $$(ls $(HANDOFF_DIR)/*/*.sdc | wc -l) -eq $(words $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS))))
 	! grep -n -E '^\s*source\b|at_mean_arrival|/opt/signoff' $(HANDOFF_DIR)/*/*.sdc
-	scripts/check_abstract.tcl $(HANDOFF_DIR)/eca_top/eca_top.lef $(TOP_FINAL).def
-	! scripts/check_abstract.tcl $(HANDOFF_WORK_DIR)/eca_top/eca_top_plain.lef $(TOP_FINAL).def >$(READBACK_DIR)/plain_abstract.log
+	scripts/check_abstract.tcl $(HANDOFF_DIR)/eca_top/eca_top.lef $(HANDOFF_TOP_FINAL).def
+	! scripts/check_abstract.tcl $(HANDOFF_WORK_DIR)/eca_top/eca_top_plain.lef $(HANDOFF_TOP_FINAL).def >$(READBACK_DIR)/plain_abstract.log
 	grep -E '^Top abstract: FAIL, [0-9]+ of [0-9]+ NoC tracks under M7 OBS' $(READBACK_DIR)/plain_abstract.log
 	@status=0; for session in $(READBACK_SESSIONS); do \
 	  HANDOFF_DIR=$(HANDOFF_DIR) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) READBACK_DIR=$(READBACK_DIR) \
 	    READBACK_MODE=$${session%_*} READBACK_CORNER=$${session#*_} \
-	    SIGNOFF_REPORT=$(SIGNOFF_OUT)/eca_top/report.json READBACK_TOLERANCE_NS=$(READBACK_TOLERANCE_NS) \
+	    SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(HANDOFF_TOP_RUN)/report.json READBACK_TOLERANCE_NS=$(READBACK_TOLERANCE_NS) \
 	    $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit scripts/handoff_readback.tcl >$(READBACK_DIR)/$$session.log 2>&1 \
 	    || status=1; \
 	  grep -E '^(Read-back|Error)' $(READBACK_DIR)/$$session.log || { tail -5 $(READBACK_DIR)/$$session.log; status=1; }; \

@@ -29,6 +29,11 @@ proc draw_picture {} {
     gui::set_display_controls "Instances/Physical/*" visible false
   }
 
+  # Cells named by a pattern stand out, for an ECO's close-up.
+  if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+    select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 3
+  }
+
   # Small pictures for the run records take a coarser resolution.
   set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
   set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$::results/$::stage.png"}]

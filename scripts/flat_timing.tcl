@@ -14,13 +14,13 @@ file mkdir $reports $::env(FLAT_DIR)/liberty
 # layout timed here, and the flow's final netlist and SPEF otherwise. The
 # flow extracts one SPEF for every corner, because the kit has one set of
 # extraction rules.
-proc level_views {level layout_dir} {
+proc level_views {run layout_dir} {
   set def $layout_dir/15_final.def
-  set signoff_dir $::env(SIGNOFF_OUT)/$level
+  set signoff_dir $::env(SIGNOFF_OUT)/$run
   set netlist $signoff_dir/layout/final.v
   set spef $signoff_dir/parasitics/$::corner.spef
   if {![file exists $def]} {
-    error "$level: no layout $def"
+    error "$run: no layout $def"
   }
   if {$::env(FLAT_SOURCE) ne "flow" && [file exists $signoff_dir/report.json]
       && [file exists $netlist] && [file exists $spef]} {
@@ -37,7 +37,13 @@ proc level_views {level layout_dir} {
   return [list "flow SPEF" $layout_dir/15_final.v $layout_dir/15_final.spef]
 }
 
-lassign [level_views eca_top $::env(TOP_LAYOUT_DIR)] top_source top_netlist top_spef
+# The top's sign-off run is named after its configuration (eca_top_eco1 for
+# the ECO'd top).
+set top_run eca_top
+if {[info exists ::env(TOP_RUN)]} {
+  set top_run $::env(TOP_RUN)
+}
+lassign [level_views $top_run $::env(TOP_LAYOUT_DIR)] top_source top_netlist top_spef
 lassign [level_views $block $::env(SLICE_LAYOUT_DIR)] slice_source slice_netlist slice_spef
 if {[info exists ::env(SLICE_NETLIST)]} {
   set slice_netlist $::env(SLICE_NETLIST)

@@ -74,13 +74,16 @@ def main():
     parser.add_argument("--views", type=pathlib.Path, required=True)
     parser.add_argument("--signoff", type=pathlib.Path, required=True)
     parser.add_argument("--layout", nargs="+", required=True, help="LEVEL=final DEF")
+    parser.add_argument("--run", nargs="+", required=True, help="LEVEL=sign-off configuration name")
+    parser.add_argument("--release", required=True)
     arguments = parser.parse_args()
 
     revision = commit()
     layouts = dict(entry.split("=", 1) for entry in arguments.layout)
+    runs = dict(entry.split("=", 1) for entry in arguments.run)
     for level, layout in layouts.items():
         folder = arguments.views / level
-        run, inputs = signoff_run(arguments.signoff / level / "report.json")
+        run, inputs = signoff_run(arguments.signoff / runs[level] / "report.json")
         signed = {value: key for key, value in inputs.items()}
         layout_digest = digest(layout)
         if layout_digest in signed:
@@ -103,11 +106,12 @@ def main():
                 origin = f"the run's input {signed[file_digest]}"
             else:
                 origin = source
-            rows.append([name, level, kind, corner, mode, origin, revision, run, note, file_digest])
+            rows.append([name, level, arguments.release, kind, corner, mode, origin, revision, run, note, file_digest])
 
         with open(folder / "MANIFEST.csv", "w", newline="") as stream:
             writer = csv.writer(stream)
-            writer.writerow(["file", "level", "kind", "corner", "mode", "source", "commit", "signoff_run", "note", "sha256"])
+            writer.writerow(["file", "level", "release", "kind", "corner", "mode", "source", "commit", "signoff_run", "note",
+                             "sha256"])
             writer.writerows(rows)
         print(f"{folder}/MANIFEST.csv: {len(rows)} files, {run}, commit {revision}")
 

@@ -1,0 +1,33 @@
+include = ["signoff/eca_top.limits.toml", "signoff/eca_top.common.toml"]
+design = "designs/eca_top_eco1.json"
+
+# Release 1.1: the released top with saturating error counters. The
+# reference for equivalence is the synthesis of the patched copy.
+[files]
+synth = "build/eco1/synth/eca_top/eca_top.v"
+def = "build/eco1/pnr/eca_top/15_final.def"
+gds = "build/eco1/pnr/eca_top/eca_top.gds"
+
+# FROZEN
+# The ECO starts from release 1.0's final top layout and adds cells only.
+[frozen]
+start = "build/pnr/eca_top/15_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a functional ECO on the released top: new cells in free sites, no start cell moved, no pin, port or clock cell changed"
+
+# ECO SIZE AND TIMING
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0049
