@@ -97,7 +97,7 @@ clock-tree-eco1:
 $(ECO1_DIR)/pictures/eca_top_eco1_added.png: $(ECO1_PNR)/15_final.odb flow/image.tcl
 	@mkdir -p $(@D)
 	DESIGN_NAME=eca_top RESULTS_DIR=$(ECO1_PNR) IMAGE_STAGE=15_final IMAGE_SUPPLY=0 BLOCK_LEFS=$(SLICE_LEF) \
-	  IMAGE_LAYERS="M1" IMAGE_HIGHLIGHT='eco1_*' IMAGE_AREA="0 125 50 205" IMAGE_RESOLUTION=0.08 \
+	  IMAGE_LAYERS="M1" IMAGE_HIGHLIGHT='eco1_*' IMAGE_AREA="0 125 50 205" IMAGE_RESOLUTION=0.1 \
 	  QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ $(OPENROAD) -exit flow/image.tcl >$@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 .PHONY: eco1-picture
