@@ -112,6 +112,43 @@ sim: $(BENCH_DIR)/Veca_tb
 	  echo "$$run: $$result"; test "$$result" = "BENCH PASS" || exit 1; \
 	done
 
+# SATURATION TEST OF ECO 1
+# No run at the ports reaches the top of a 32-bit count, so the test of the
+# saturating counters presets them by name through a module bound into the
+# bench. That works on the RTL only, and the sign-off command's mutant runs,
+# which simulate a flattened netlist, cannot build it. It therefore runs here,
+# on the patched copy, and must fail on release 1.0's wrapping counters.
+SATURATION_DIR := build/eco1/saturation
+SATURATION_BENCH = $(ECO1_SRC)/tb/cell_models.sv $(ECO1_SRC)/tb/eca_ref_pkg.sv $(ECO1_SRC)/tb/eca_tb.sv \
+  eco/eco1/eca_counter_preset.sv
+SATURATION_RUNS := +seed=1 +seed=7
+
+# $(1) folder, $(2) RTL files
+define saturation_build
+	@mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module eca_tb -Mdir $(1) $(2) $(SATURATION_BENCH) >$(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+endef
+
+$(SATURATION_DIR)/patched/Veca_tb: $(ECO1_SRC)/patched eco/eco1/eca_counter_preset.sv
+	$(call saturation_build,$(@D),$(ECO1_FILES))
+
+$(SATURATION_DIR)/released/Veca_tb: $(ECO1_SRC)/patched eco/eco1/eca_counter_preset.sv $(call design_files,eca_top)
+	$(call saturation_build,$(@D),$(call design_files,eca_top))
+
+.PHONY: saturation-eco1 saturation-eco1-refuses
+saturation-eco1: $(SATURATION_DIR)/patched/Veca_tb
+	for seed in $(SATURATION_RUNS); do \
+	  result=$$($< +test=saturation $$seed +period_ns=1.0 | tee $(SATURATION_DIR)/patched_$${seed#+}.log | grep -v '^- ' | tail -n 1); \
+	  echo "saturation $$seed: $$result"; test "$$result" = "BENCH PASS" || exit 1; \
+	done
+
+# Release 1.0's RTL with the same bench must fail the test.
+saturation-eco1-refuses: $(SATURATION_DIR)/released/Veca_tb
+	$< +test=saturation +seed=1 +period_ns=1.0 >$(SATURATION_DIR)/released.log 2>&1
+	grep -m1 -E 'CRC_ERRORS of slice [0-9] reads [0-9a-f]{8}, expected ffffffff' $(SATURATION_DIR)/released.log
+	grep -v '^- ' $(SATURATION_DIR)/released.log | tail -n 1 | grep -x 'BENCH FAIL'
+
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS and the ECO on the released top,
 # then the sign-off command on the slice, the released top and the ECO'd top,
@@ -122,7 +159,7 @@ SIGNOFF_DIR := build/signoff_all
 SIGNOFF_FLAGS ?=                  # --record renews runs/signoff.csv, or --release applies the release bars
 PROJECT_CHECKS := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-shift-slice scan-shift-top \
   flat-timing flat-timing-refuses check-noc check-noc-refuses clock-trees clock-trees-refuses \
-  xcheck-eco1 scan-shift-eco1 flat-timing-eco1 check-noc-eco1 clock-tree-eco1
+  xcheck-eco1 scan-shift-eco1 flat-timing-eco1 check-noc-eco1 clock-tree-eco1 saturation-eco1 saturation-eco1-refuses
 
 .PHONY: signoff layouts
 layouts:

@@ -17,6 +17,10 @@ descriptor, a reset with beats in the skid, and the throughput with the
 8-cycle sector-to-delta path. It found no serious fault. Its findings and
 the cases it did not reach are R3-2 to R3-7.
 
+Release 1.1 changes only the error counters, as an ECO on the released top
+(E1 rows). It was not reviewed by outside reviewers. E1-1 was found while
+the ECO was written, by working the reset through the new logic.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -233,3 +237,15 @@ the cases it did not reach are R3-2 to R3-7.
        every slice moves beats and a ``done_`` falls inside the reset,
        ``scan_en`` and ``test_mode`` at 0, a counter read in the first cycle
        after the reset, enables restored by the core's resend)
+   * - E1-1
+     - Saturating error counters built as an OR of a saturate term into the
+       counter flops' data inputs. With a count at all ones and the framing
+       flag or a failed-sector carry present, the OR keeps the count at all
+       ones through the core reset, which must clear it.
+     - Serious (if built)
+     - The saturate term is held low while the core register block's reset
+       is asserted.
+     - Equivalence of the ECO'd top with the patched synthesis, reset
+       included (sign-off configuration ``eca_top_eco1``, check ``equiv``).
+       The ECO's extra bench runs on the RTL only, so it cannot see a fault
+       of the ECO's own cells.

@@ -122,6 +122,61 @@ extraction.
      - 0 router violations
      - 18,845 synthesized, 28,774 placed
      - 75.8% of the core, slices included
+   * - eco1-a
+     - before 0587189
+     - ``eca_top``
+     - ECO 1 trial: addend cut back in front of the adders
+     - -429.6 (flow's own)
+     - not read
+     - +10.0 (flow's own)
+     - none
+     - 0 router violations
+     - 136 cells added
+     - not measured
+   * - eco1-b
+     - before 0587189
+     - ``eca_top``
+     - ECO 1 trial: OR at the counter flop inputs, RVT gates
+     - -44.4 (flow's own)
+     - not read
+     - +10.0 (flow's own)
+     - none
+     - 0 router violations
+     - 388 cells added
+     - not measured
+   * - eco1-c
+     - before 0587189
+     - ``eca_top``
+     - ECO 1 trial: SLVT OR gates at their flops, reset gating
+     - +4.8 (flow's own)
+     - 0
+     - +10.0 (flow's own)
+     - none
+     - 0 router violations
+     - 393 cells added
+     - not measured
+   * - eco1-d
+     - 0587189
+     - ``eca_top``
+     - ECO 1 on release 1.0's final top: top sum drivers to SLVT
+     - +18.4 (flow's own)
+     - 0
+     - +10.0 (flow's own)
+     - none
+     - 0 router violations
+     - 393 added, 64 resized, 515 decaps and fillers removed
+     - not measured
+   * - eco1-signoff-1
+     - 0587189
+     - ``eca_top``
+     - ECO'd top, whole sign-off: SIGNOFF FAIL (goals set too low, no record row yet)
+     - +26.1
+     - 0
+     - +9.9
+     - none at global route
+     - 0 router violations
+     - 18,920 synthesized, 393 cells added
+     - 75.8% of the core, slices included
 
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
@@ -200,3 +255,9 @@ worst paths of the signed-off layouts in "Worst paths of the signed-off
 layouts", and the notes of the runs and the placed cells by class in
 "Sign-off notes and cell counts". The pictures in this folder are drawn by
 ``make pictures`` from the final layouts.
+
+The runs eco1-a to eco1-d and eco1-signoff-1 of release 1.1's functional
+ECO are recorded in "ECO 1: saturating error counters on the released top".
+The gap between the flow's own extraction and sign-off's, behind the "flow's
+own" figures of the ECO rows, is studied in "Flow extraction against
+sign-off extraction".

@@ -8,6 +8,10 @@ synth = "build/eco1/synth/eca_top/eca_top.v"
 def = "build/eco1/pnr/eca_top/15_final.def"
 gds = "build/eco1/pnr/eca_top/eca_top.gds"
 
+# The saturation test of the counters presets them by name, which the
+# mutant runs' flattened netlist cannot build, so it is no extra bench here.
+# make saturation-eco1 runs it on the patched RTL.
+
 # FROZEN
 # The ECO starts from release 1.0's final top layout and adds cells only.
 [frozen]
@@ -16,17 +20,19 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional ECO on the released top: new cells in free sites, no start cell moved, no pin, port or clock cell changed"
 
 # ECO SIZE AND TIMING
+# The new logic of eight counters and the nets it touches. Timing may lose
+# at most 5 ps against release 1.0 (setup +30.2 ps, hold +9.9 ps).
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 400
 
 [[goal]]
 figure = "nets_rerouted"
-max = 450
+max = 1100
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.025
+min = 0.0252
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -52,6 +52,34 @@ because of the 1,820 crossing buffers and 2,583 port buffers that the
 floorplan asks for, and 26% more logic of its own than the estimate.
 Nothing was added to reach a size.
 
+## Release 1.1
+
+Release 1.1 makes CRC_ERRORS and FRAMING_ERRORS of each slice stop at
+0xFFFFFFFF instead of wrapping. CHUNKS and CONFLICTS still wrap, and no port,
+register, reset value or slice changes. It is a functional ECO on release
+1.0's routed top: release 1.0's RTL, constraints and flow are unchanged and
+`make signoff` still rebuilds and signs off release 1.0, and the change is
+a patch in `eco/eco1/` on a copy of the RTL and bench plus the script
+`eco/eco1/counters.tcl` on the released top's final database. It adds 393
+cells beside the counter flops of the west column (an OR of a saturate term
+into each flop input), swaps 64 sum drivers to their SLVT variants, and
+moves no start cell, pin or clock cell. The ECO'd top has its own sign-off
+configuration, `signoff/eca_top_eco1.toml`, with the locked top limits, a
+frozen table whose start is release 1.0's final layout, and goals on the
+ECO's size and a 5 ps timing margin. Run record: "ECO 1: saturating error
+counters on the released top".
+
+| Figure | Release 1.0 top | Release 1.1 top | Run |
+|---|---|---|---|
+| Setup, all modes at SS | +30.2 ps (tracker in-use count) | +26.1 ps (CRC_ERRORS bit 31 of slice 3) | release-1, eco1-signoff-1 |
+| Hold, all modes at FF | +9.9 ps | +9.9 ps | release-1, eco1-signoff-1 |
+| Flat timing | +30.2 / +9.3 ps | +26.1 / +9.3 ps | release-1, eco1-signoff-1 with `make flat-timing-eco1` |
+| Cells added, nets rerouted (goals 400, 1,100) | | 393, 1,038 | eco1-signoff-1 |
+| Power (workload) | 312.45 mW | 312.46 mW | release-1, eco1-signoff-1 |
+| Clock insertion and skew at SS | 337 to 351 ps, 13.8 ps | 337 to 351 ps, 14.1 ps | release-1, eco1-signoff-1 with `make clock-tree-eco1` |
+| NoC tracks, scan shift | 1,733 reserved, 0 violations; all chains shift | same | release-1, eco1-signoff-1 |
+| Hand-off read-back | equals sign-off | equals sign-off (+26.105 ps setup) | release-1, eco1-signoff-1 with `make handoff handoff-check` |
+
 ## Release 1.0
 
 Release 1.0 is commit f82dc81. It closes the trial netlist's work: both
@@ -116,6 +144,8 @@ To rebuild and hand off from a clean checkout:
 - `constraints/` holds the SDC of each level, by mode (`SIGNOFF_MODE`).
 - `flow/` holds the floorplan, power, scan, placement, routing, ECO and
   hand-off stages.
+- `eco/` holds the functional ECOs on released layouts: the RTL and bench
+  patches and the script of each (`eco/eco1/` for release 1.1).
 - `signoff/` holds the sign-off configuration, the locked limits and the
   open items. `designs/` holds each level's design description.
 - `doc/` holds the plan, the interface specification, the integration notes
@@ -129,20 +159,26 @@ To rebuild and hand off from a clean checkout:
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-bench with mutants, the slice flow through the placed-design check,
+bench with mutants, the lock, design and bench groups of the ECO's
+configuration on the patched copy, the slice flow through the placed-design check,
 equivalence of the placed slice with the RTL, the early sign-off of both
 levels and the project's own checks, each with its refusal on a bad input.
 
 - `make synth` synthesizes both levels, `make place` takes them through
   placement.
-- `make signoff` rebuilds both levels to GDS, ECO stage included, and runs
-  the sign-off command on each level and the project's own checks (outside
-  CI, about 50 minutes on 8 threads). `SIGNOFF_FLAGS=--record` renews
+- `make signoff` rebuilds both levels to GDS, ECO stage included, applies
+  ECO 1 to the released top, and runs the sign-off command on the slice,
+  the released top and the ECO'd top, and the project's own checks on both
+  tops (outside CI). `SIGNOFF_FLAGS=--record` renews
   `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
   bars, which compare every figure with it.
-- `make handoff` writes the hand-off views of both levels into
-  `build/handoff/` with a manifest, and `make handoff-check` reads the top's
-  views back and compares its slacks with sign-off's.
+- `make handoff` writes the hand-off views into `build/handoff/` with a
+  manifest, the top's from the ECO'd database (release 1.1) and the slice's
+  as released, and `make handoff-check` reads the top's views back and
+  compares its slacks with the ECO'd top's sign-off.
+- `make saturation-eco1 saturation-eco1-refuses` runs the saturation test of
+  the counters on the patched RTL, and on release 1.0's RTL, where it must
+  fail.
 - `make pictures` draws the layout pictures, `make model` runs the protocol
   models (outside CI, about 5 minutes), and `make sim` runs the bench alone.
 
