@@ -17,6 +17,17 @@ both layouts byte for byte and passed again, with the release bars applied
 (the run table, Runs, and the run record "Release run of 1.0"). Figures
 below come from those runs unless another source is named.
 
+Release 1.1 is the block to integrate. Its top is release 1.0's routed top
+with one functional ECO: CRC_ERRORS and FRAMING_ERRORS saturate at
+0xFFFFFFFF (interface specification, register map). The ECO adds 393 cells
+in free sites of the west column and moves no cell, pin, port or clock
+cell, so the outline, pins, NoC tracks, power hook-up, clocks, resets and
+scan chains below hold for it unchanged. The slice is release 1.0's. The
+top's timing moves from +30.2 to +26.1 ps of setup at SS (hold +9.9 ps
+as before), and ``make handoff`` builds the top's views from the ECO'd
+database, with the release named in each manifest row (run record "ECO 1:
+saturating error counters on the released top").
+
 Outline
 -------
 
@@ -404,8 +415,9 @@ is never committed. ``make signoff`` builds the platform copy without the
 withdrawn SRAM shape, synthesizes and lays out both levels to GDS, writes the
 slice's views, and runs the sign-off command on each level and then the
 project's own checks. In release-1 it took 51 min 31 s on 8 threads, with
-the slice's release run beside it. ``make handoff`` then writes the views
-above from those layouts.
+the slice's release run beside it. For release 1.1 it also applies ECO 1 to
+the released top and signs off the ECO'd top. ``make handoff`` then writes
+the views above from those layouts.
 
 The tools, their versions and which one runs each step are listed in the
 tool notes (Tools) in ``tools/``, section Which tool runs each step. The open
