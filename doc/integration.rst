@@ -19,7 +19,7 @@ below come from those runs unless another source is named.
 
 Release 1.1 is the block to integrate. Its top is release 1.0's routed top
 with one functional ECO: CRC_ERRORS and FRAMING_ERRORS saturate at
-0xFFFFFFFF (interface specification, register map). The ECO adds 393 cells
+0xFFFFFFFF (Njombe-ECA interface, section Registers). The ECO adds 393 cells
 in free sites of the west column and moves no cell, pin, port or clock
 cell, so the outline, pins, NoC tracks, power hook-up, clocks, resets and
 scan chains below hold for it unchanged. The slice is release 1.0's. The
