@@ -3,8 +3,9 @@ ECO 1: saturating error counters on the released top
 
 Release 1.1 changes one thing: CRC_ERRORS and FRAMING_ERRORS of each slice
 stop at 0xFFFFFFFF instead of wrapping, so that a persistent fault never
-reads back as a small count (Njombe-ECA interface, section Registers). CHUNKS and CONFLICTS keep wrapping. No port, register offset, reset
-value or register is added, and the slices are not touched.
+reads back as a small count (Njombe-ECA interface, section Registers).
+CHUNKS and CONFLICTS keep wrapping. No port, register offset, reset value or
+register is added, and the slices are not touched.
 
 Release 1.0 stays as it was built. The RTL change is ``eco/eco1/counters.patch``,
 which make applies to a copy under ``build/eco1/src`` together with the
