@@ -160,6 +160,9 @@ sign-off run eco1-signoff-1 (0587189, the ECO of run eco1-d):
      -
      - 1,038
 
+Run release-1.1, on a clean clone of d614aee, gave the same figures to the
+last digit and passed with the release bars (record "Release run of 1.1").
+
 The goals of the ECO are 400 cells added and 1,100 nets rerouted at most,
 and setup and hold no more than 5 ps below release 1.0's (0.5% of the
 period). The ECO uses 4.1 ps of that margin in setup and none in hold. The

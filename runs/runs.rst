@@ -177,6 +177,39 @@ extraction.
      - 0 router violations
      - 18,920 synthesized, 393 cells added
      - 75.8% of the core, slices included
+   * - release-1.1
+     - d614aee
+     - ``eca_slice``
+     - clean clone, ``make signoff`` with record and release runs: SIGNOFF PASS, layout as release-1
+     - +90.7
+     - 0
+     - +9.3 (FF)
+     - none at global route
+     - 0 router violations
+     - 21,013 synthesized, 25,809 placed
+     - 71.7% of the core, macros included
+   * - release-1.1
+     - d614aee
+     - ``eca_top``
+     - clean clone, released top rebuilt: SIGNOFF PASS, layout as release-1
+     - +30.2
+     - 0
+     - +9.9
+     - none at global route
+     - 0 router violations
+     - 18,845 synthesized, 28,774 placed
+     - 75.8% of the core, slices included
+   * - release-1.1
+     - d614aee
+     - ``eca_top_eco1``
+     - clean clone, ECO 1 on the released top: SIGNOFF PASS with the frozen table, release run PASS
+     - +26.1
+     - 0
+     - +9.9
+     - none
+     - 0 router violations
+     - 18,920 synthesized, 393 cells added
+     - 75.8% of the core, slices included
 
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
@@ -257,7 +290,8 @@ layouts", and the notes of the runs and the placed cells by class in
 ``make pictures`` from the final layouts.
 
 The runs eco1-a to eco1-d and eco1-signoff-1 of release 1.1's functional
-ECO are recorded in "ECO 1: saturating error counters on the released top".
+ECO are recorded in "ECO 1: saturating error counters on the released top",
+and the clean-clone run release-1.1 in "Release run of 1.1".
 The gap between the flow's own extraction and sign-off's, behind the "flow's
 own" figures of the ECO rows, is studied in "Flow extraction against
 sign-off extraction".

@@ -29,3 +29,18 @@ eca_top,setup_slack_ns,0.030183
 eca_top,synth_cells,18845
 eca_top,timed_endpoints,34226
 eca_top,wire_length_um,529685
+eca_top_eco1,bench_chunk_cycles,261
+eca_top_eco1,bench_sector_latency,8
+eca_top_eco1,cell_area_um2,4565.57
+eca_top_eco1,core_area_um2,81939.5
+eca_top_eco1,die_area_um2,83193.7
+eca_top_eco1,excepted_endpoints,2200
+eca_top_eco1,exceptions,10
+eca_top_eco1,hold_slack_ns,0.009947
+eca_top_eco1,max_delays_ns,13.5
+eca_top_eco1,period_ns,1
+eca_top_eco1,power_mw,312.456
+eca_top_eco1,setup_slack_ns,0.026105
+eca_top_eco1,synth_cells,18920
+eca_top_eco1,timed_endpoints,34226
+eca_top_eco1,wire_length_um,532937

@@ -12,11 +12,15 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 
 <img src="runs/eca_top_routed.png" width="400" alt="Routed top up to M6, supply mesh hidden: west column, 2x2 slice array, crossing buffers in the channels, port strips">
 
-Release 1.0 is signed off: on a clean clone of f82dc81, `make signoff` gave
-SIGNOFF PASS at both levels, every project check passed, and the sign-off
-command passed again at both levels with the release bars applied (run
-release-1). The figures rest on the SRAM's typical-only timing
-view and on the kit's decks as far as they go (see Open points).
+Release 1.1 is signed off: on a clean clone of d614aee, `make signoff`
+rebuilt release 1.0 unchanged, applied ECO 1 (saturating error counters) to
+the released top, gave SIGNOFF PASS on the slice, the released top and the
+ECO'd top, and every project check passed; the sign-off command then passed
+again on all three with the release bars applied, and the hand-off views
+were built from the ECO'd top and read back (run release-1.1). Release 1.0
+(run release-1, f82dc81) still rebuilds byte for byte. The figures rest on
+the SRAM's typical-only timing view and on the kit's decks as far as they go
+(see Open points).
 
 ## Targets and results
 
@@ -66,19 +70,31 @@ into each flop input), swaps 64 sum drivers to their SLVT variants, and
 moves no start cell, pin or clock cell. The ECO'd top has its own sign-off
 configuration, `signoff/eca_top_eco1.toml`, with the locked top limits, a
 frozen table whose start is release 1.0's final layout, and goals on the
-ECO's size and a 5 ps timing margin. Run record: "ECO 1: saturating error
-counters on the released top".
+ECO's size and a 5 ps timing margin. Run records: "ECO 1: saturating error
+counters on the released top" and "Release run of 1.1".
+
+- The saturation test presets the counters by name, which works on the RTL
+  only, so it is a project check (`make saturation-eco1`, with its refusal
+  on release 1.0's RTL) and not a sign-off bench. The sign-off benches reach
+  99.48% of branches on the patched RTL (the two saturating arms missed) and
+  cannot catch a mutant of the saturating lines; none was drawn.
+- The line-137 aligner mutant stays as argued: the plan names the
+  turnaround between packets but gives no length to hold the bench to.
+- The flow's own extraction reads 5 to 9% more wire capacitance than
+  sign-off's (run record "Flow extraction against sign-off extraction");
+  the layout's figures are about 11 ps pessimistic, and final timing should
+  follow sign-off's extraction. Release 1.0's flow was left as it is.
 
 | Figure | Release 1.0 top | Release 1.1 top | Run |
 |---|---|---|---|
-| Setup, all modes at SS | +30.2 ps (tracker in-use count) | +26.1 ps (CRC_ERRORS bit 31 of slice 3) | release-1, eco1-signoff-1 |
-| Hold, all modes at FF | +9.9 ps | +9.9 ps | release-1, eco1-signoff-1 |
-| Flat timing | +30.2 / +9.3 ps | +26.1 / +9.3 ps | release-1, eco1-signoff-1 with `make flat-timing-eco1` |
-| Cells added, nets rerouted (goals 400, 1,100) | | 393, 1,038 | eco1-signoff-1 |
-| Power (workload) | 312.45 mW | 312.46 mW | release-1, eco1-signoff-1 |
-| Clock insertion and skew at SS | 337 to 351 ps, 13.8 ps | 337 to 351 ps, 14.1 ps | release-1, eco1-signoff-1 with `make clock-tree-eco1` |
-| NoC tracks, scan shift | 1,733 reserved, 0 violations; all chains shift | same | release-1, eco1-signoff-1 |
-| Hand-off read-back | equals sign-off | equals sign-off (+26.105 ps setup) | release-1, eco1-signoff-1 with `make handoff handoff-check` |
+| Setup, all modes at SS | +30.2 ps (tracker in-use count) | +26.1 ps (CRC_ERRORS bit 31 of slice 3) | release-1, release-1.1 |
+| Hold, all modes at FF | +9.9 ps | +9.9 ps | release-1, release-1.1 |
+| Flat timing | +30.2 / +9.3 ps | +26.1 / +9.3 ps | release-1, release-1.1 with `make flat-timing-eco1` |
+| Cells added, nets rerouted (goals 400, 1,100) | | 393, 1,038 | release-1.1 |
+| Power (workload) | 312.45 mW | 312.46 mW | release-1, release-1.1 |
+| Clock insertion and skew at SS | 337 to 351 ps, 13.8 ps | 337 to 351 ps, 14.1 ps | release-1, release-1.1 with `make clock-tree-eco1` |
+| NoC tracks, scan shift | 1,733 reserved, 0 violations; all chains shift | same | release-1, release-1.1 |
+| Hand-off read-back | equals sign-off | equals sign-off (+26.105 ps setup) | release-1, release-1.1 with `make handoff handoff-check` |
 
 ## Release 1.0
 
