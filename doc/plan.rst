@@ -289,3 +289,167 @@ Budgets
      - At most 28% of cells at each level, LVT free
    * - Setup and hold uncertainty
      - 30 ps and 8 ps, with 5% OCV derates on cells and nets
+
+Spare field
+-----------
+
+Release 1.2 adds clusters of spare cells to the released layouts of both
+levels, so that a later fix can be made in the metal layers alone. The
+spares go into sites that held only decap and filler cells. No cell of the
+release moves, no pin or clock cell changes, and no wire of the release is
+touched. The only new wires are the spares' tie nets. The slice's field is
+in each of its four instances, since they share one layout.
+
+Mix
+~~~
+
+The logic most likely to change is control: the register file and its
+counters, the tracker and deferred-queue control, the dispatch and
+completion handshakes, and the slice's state machines and stream
+handshakes. Such fixes add a gate to an enable, a select or a next-state
+term, or a register. The GF multipliers and CRC trees are fixed by their
+algebra, so the field carries no wide XOR trees or adders. Every spare is
+RVT, which keeps the SLVT share as it is.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Count
+     - Use
+   * - ``buf``
+     - BUFx4
+     - 1
+     - drives a wire of the far reach below
+   * - ``inv``, ``invx4``
+     - INVx2, INVx4
+     - 1, 1
+     - polarity, select of the mux, repowering
+   * - ``nand``, ``nor``
+     - NAND2x1, NOR2x1
+     - 2, 2
+     - enable and qualifier terms
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - next-state and priority terms
+   * - ``xor``, ``xnor``
+     - XOR2x2, XNOR2x2
+     - 1, 1
+     - compares, parity, a counter bit
+   * - ``mux``
+     - AO22x1
+     - 1
+     - a 2-input multiplexer with the ``inv`` on its select
+   * - ``flop``
+     - DFFHQNx1
+     - 2
+     - a state bit or a pipeline register
+   * - ``tie``
+     - TIELOx1
+     - 6
+     - holds the inputs low
+
+The x1 XOR and XNOR cells and the scan flop have pin and obstruction shapes
+on M2 (the scan flop on five of the six M2 tracks over its width). Next to
+the released wiring they found almost no free place, so the x2 gates and the
+plain flop are used.
+
+Tie-off and use
+~~~~~~~~~~~~~~~
+
+* Each tie cell heads a group of two or three spares in one row. Its net
+  (``spare_cNN_low_K``) is one M2 wire along a track that no other wire uses
+  there, with a V1 via down to each input and to the tie output. The wire is
+  drawn by the stage itself, so the router never runs and moves nothing.
+* Every input is tied low, the flops' D and clock too. Outputs stay open.
+* A metal-only change takes a spare by removing the vias of its inputs from
+  the tie wire (shortening the wire where the spare was the last on it) and
+  drawing new wires to its pins. Nothing else on the tie net changes.
+* A spare flop is no clock sink and is on no scan chain. A change clocks it
+  from the nearest leaf net of the tree (``clknet_leaf_*`` of its gate, or of
+  the free-running tree for a plain register). The clock-tree check then sees
+  one more sink on that leaf and measures its skew, and sign-off's
+  ``[frozen]`` ``clock_tree`` reports the added sink, which that change lists
+  under ``except``. The flop stays out of scan, so its faults are not tested
+  unless the change also cuts a chain between two neighbours and stitches it
+  in, which costs two more wires.
+
+Names
+~~~~~
+
+Cells are ``spare_cNN_TYPE_K``: the cluster number, the type of the table
+above and an index within the cluster (``spare_c07_nand_1``). The tie cells
+are ``spare_cNN_tie_K``. Cells and tie nets are ``dont_touch``, so no later
+stage sizes or removes them. The inventory of the hand-off lists every spare
+with its cell, place and tie net.
+
+Amount and spread
+~~~~~~~~~~~~~~~~~
+
+* Grid points lie on columns at the centres of equal parts of an area, no
+  wider than the pitch, and on rows from the area's lower to its upper edge.
+  Each group of a cluster takes the nearest free place within half a pitch
+  of its point. A point with no free place for every group is dropped.
+* Slice: the whole core at a pitch of 24 um, with rows from the middle of the
+  south strip (under the SRAMs) to the middle of the north strip. Points on
+  the SRAM columns find places at their edges or are dropped. 23 clusters,
+  506 cells, 2.0% of the slice's 25,809 placed cells.
+* Top: the west column at 24 um between rows and 30 um across it, and the
+  north and south port strips at 140 um along them. None stand in the
+  channels between the slices. 26 clusters, 572 cells, 2.0% of the top's
+  29,167.
+
+Reach
+~~~~~
+
+A metal-only route runs its long wires on M4 and M5. ``make spare-reach-delay`` times one connection through a
+spare at SS: a driver, a wire of the reach out to the spare, the spare and a
+wire of the reach back to the register, against the driver joined to the
+register directly. The wires have sign-off's extracted values (18.5 ohm/um,
+0.150 fF/um in the slice and 0.131 in the top). The drive of the existing
+gate sets most of the cost.
+
+.. list-table:: Delay added at SS (ps)
+   :header-rows: 1
+
+   * - Connection
+     - 20 um
+     - 30 um
+     - 40 um
+     - 60 um
+   * - Slice, INVx2 to NAND2x1, two wires
+     - 59.6
+     - 80.9
+     - 101.6
+     - 144.3
+   * - Slice, INVx1 to NAND2x1, two wires
+     - 70.1
+     - 97.1
+     - 124.3
+     - 179.7
+   * - Top, INVx2 to NAND2x1, two wires
+     - 54.2
+     - 73.6
+     - 91.6
+     - 129.0
+   * - Top, spare BUFx4 beside the driver, one wire
+     - 40.0
+     - 43.2
+     - 46.5
+     - 53.5
+
+* The reach is 30 um at both levels: every register lies within 30 um of
+  every cell of a whole cluster. A spare used on a path with 81 ps to spare
+  (97 ps behind an x1 driver) then still meets timing in the slice, and with
+  74 ps in the top.
+* Eleven port registers of the top (of ``u_issue_port3.iss_desc`` and
+  ``u_done_port1.arrive_tag``) were placed in the channel between the slice
+  rows, where no cluster may go. Six of them lie beyond 30 um of the
+  column's clusters, up to 55 um. For the 72 registers of those two buses
+  the reach is 60 um, with the spare at the column end of their wire and the
+  cluster's BUFx4 driving it, which costs 54 ps. The wire into the spare is
+  then as long as the released one, so this is the weakest part of the
+  field.
+* ``make spare-reach`` holds both final layouts to these reaches.
