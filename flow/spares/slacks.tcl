@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] .. corners.tcl]
+
+# Worst slacks of a stage on the parasitics of sign-off's extraction, in ps,
+# for each mode at both corners.
+if {[info exists ::env(BLOCK_SLOW_LIBS)]} {
+  lappend slow_libs {*}$::env(BLOCK_SLOW_LIBS)
+  lappend fast_libs {*}$::env(BLOCK_FAST_LIBS)
+}
+read_corners_stage $::env(SLACK_STAGE)
+set ::clock_tree_built 1
+read_spef $::env(SPEF)
+read_constraints
+
+set report [open $::env(SLACK_REPORT) w]
+puts $report "scene setup_ps hold_ps"
+foreach scene {func_slow shift_slow func_fast shift_fast} {
+  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] max]}]
+  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] min]}]
+  puts $report [format "%s %.1f %.1f" $scene $setup $hold]
+}
+close $report
