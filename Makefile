@@ -13,12 +13,18 @@ include model/model.mk
 include flow/layout.mk
 include flow/checks.mk
 include tools/eco.mk
+include tools/spares.mk
 
-# Release 1.1 hands off the ECO'd top beside release 1.0's slice.
-HANDOFF_TOP_FINAL := $(ECO1_PNR)/15_final
-HANDOFF_TOP_GDS := $(ECO1_GDS)
-HANDOFF_TOP_RUN := eca_top_eco1
-HANDOFF_RELEASE := release 1.1 (ECO 1, saturating error counters)
+# Release 1.2 hands off both levels with their spare fields.
+HANDOFF_SLICE_FINAL := $(SPARE_SLICE)/15_final
+HANDOFF_SLICE_GDS := $(SPARE_SLICE_GDS)
+HANDOFF_SLICE_VIEW_DIR := $(SPARE_SLICE)/views
+HANDOFF_SLICE_RUN := eca_slice_spares
+HANDOFF_TOP_FINAL := $(SPARE_TOP)/15_final
+HANDOFF_TOP_GDS := $(SPARE_TOP_GDS)
+HANDOFF_TOP_RUN := eca_top_spares
+HANDOFF_INVENTORIES := $(SPARE_SLICE)/eca_slice_spares.csv $(SPARE_TOP)/eca_top_spares.csv
+HANDOFF_RELEASE := release 1.2 (spare fields on release 1.1)
 include tools/handoff.mk
 
 SIGNOFF ?= signoff
@@ -149,21 +155,111 @@ saturation-eco1-refuses: $(SATURATION_DIR)/released/Veca_tb
 	grep -m1 -E 'CRC_ERRORS of slice [0-9] reads [0-9a-f]{8}, expected ffffffff' $(SATURATION_DIR)/released.log
 	grep -v '^- ' $(SATURATION_DIR)/released.log | tail -n 1 | grep -x 'BENCH FAIL'
 
+# CHECKS OF RELEASE 1.2
+# The spare reach of both final layouts, as the plan derives it, and its
+# refusal of the slice with one cluster taken out. The 72 registers of two
+# port buses of the top that stand partly in the channel between the slice
+# rows have the far reach.
+SPARE_CHECKS := $(SPARES_DIR)/checks
+SPARE_REACH_UM := 30
+SPARE_FAR_REACH_UM := 60
+SPARE_FAR_REGISTERS := u_issue_port3.iss_desc* u_done_port1.arrive_tag*
+SPARE_REFUSED_CLUSTER := c03
+
+# $(1) DEF, $(2) level, $(3) further LEFs and options, $(4) report
+spare_reach = $(PYTHON_EXE) scripts/check_spare_reach.py --def $(1) --level $(2) --lef $(SPARE_LEFS) $(3) \
+  --reach-um $(SPARE_REACH_UM) --report $(4) >/dev/null
+
+.PHONY: spare-reach spare-reach-refuses spare-reach-delay cell-counts
+spare-reach: $(SPARE_SLICE)/15_final.odb $(SPARE_TOP)/15_final.odb scripts/check_spare_reach.py
+	@mkdir -p $(SPARE_CHECKS)
+	status=0; \
+	$(call spare_reach,$(SPARE_SLICE)/15_final.def,eca_slice,,$(SPARE_CHECKS)/reach_slice.txt) || status=1; \
+	$(call spare_reach,$(SPARE_TOP)/15_final.def,eca_top,$(SPARE_SLICE_LEF) --far-reach-um $(SPARE_FAR_REACH_UM) \
+	  --far-registers $(foreach pattern,$(SPARE_FAR_REGISTERS),'$(pattern)'),$(SPARE_CHECKS)/reach_top.txt) || status=1; \
+	tail -n 1 $(SPARE_CHECKS)/reach_slice.txt $(SPARE_CHECKS)/reach_top.txt; exit $$status
+
+spare-reach-refuses: $(SPARE_SLICE)/15_final.odb scripts/check_spare_reach.py
+	@mkdir -p $(SPARE_CHECKS)
+	grep -v -- '^ *- spare_$(SPARE_REFUSED_CLUSTER)_' $(SPARE_SLICE)/15_final.def >$(SPARE_CHECKS)/cluster_removed.def
+	test $$(grep -c -- '^ *- spare_$(SPARE_REFUSED_CLUSTER)_' $(SPARE_SLICE)/15_final.def) -gt 0
+	! $(call spare_reach,$(SPARE_CHECKS)/cluster_removed.def,eca_slice,,$(SPARE_CHECKS)/reach_refused.txt)
+	grep -E '^FAIL spare reach: [0-9]+ of [0-9]+ registers beyond' $(SPARE_CHECKS)/reach_refused.txt
+
+# The delays from which the plan derives the reach.
+spare-reach-delay: scripts/spare_reach_delay.tcl flow/platform.tcl | $(PLATFORM_DIR)/config.mk
+	@mkdir -p $(SPARE_CHECKS)
+	REACH_DIR=$(SPARE_CHECKS)/reach_delay $(STA) -no_init -no_splash -exit scripts/spare_reach_delay.tcl \
+	  2>$(SPARE_CHECKS)/reach_delay.log | grep -E '^(level|eca_)' | tee $(SPARE_CHECKS)/reach_delay.txt
+	test $$(grep -c '^eca_' $(SPARE_CHECKS)/reach_delay.txt) -eq 16
+
+# Cell count and SLVT share of every released level's final netlist.
+RELEASED_NETLISTS = $(SLICE_DIR)/15_final.v $(TOP_DIR)/15_final.v $(ECO1_PNR)/15_final.v \
+  $(SPARE_SLICE)/15_final.v $(SPARE_TOP)/15_final.v
+
+cell-counts:
+	@mkdir -p $(SPARE_CHECKS)
+	status=0; \
+	for netlist in $(RELEASED_NETLISTS); do \
+	  echo "== $$netlist"; scripts/cell_counts.tcl $$netlist 28 || status=1; \
+	done >$(SPARE_CHECKS)/cell_counts.txt; \
+	grep -E '^(==|standard cells|  SLVT|cell_counts)' $(SPARE_CHECKS)/cell_counts.txt; exit $$status
+
+# The release 1.2 top with the release 1.2 slice.
+.PHONY: flat-timing-spares check-noc-spares clock-tree-spares
+flat-timing-spares:
+	TOP_RUN=eca_top_spares SLICE_RUN=eca_slice_spares $(MAKE) --no-print-directory flat-timing \
+	  TOP_LAYOUT_DIR=$(SPARE_TOP) SLICE_LAYOUT_DIR=$(SPARE_SLICE) CHECKS_DIR=$(SPARE_CHECKS)
+
+check-noc-spares:
+	$(MAKE) --no-print-directory check-noc TOP_LAYOUT_DIR=$(SPARE_TOP) CHECKS_DIR=$(SPARE_CHECKS)
+
+# $(1) level, $(2) layout folder
+spare_clock_tree = CLOCK_LEVEL=$(1) CLOCK_LAYOUT_DIR=$(2) CLOCK_SKEW_LIMIT_PS=50 SDC_FILE=constraints/$(1).sdc \
+  SLICE_LEF=$(SPARE_SLICE_LEF) SLICE_SLOW_LIB=$(SPARE_SLICE)/views/eca_slice_SS.lib PORT_DRIVERS=0 \
+  openroad -exit scripts/clock_tree.tcl >$(SPARE_CHECKS)/clock_tree_$(1).log 2>&1; \
+  status=$$?; grep '^clock tree' $(SPARE_CHECKS)/clock_tree_$(1).log || tail -5 $(SPARE_CHECKS)/clock_tree_$(1).log; \
+  test $$status -eq 0
+
+clock-tree-spares:
+	@mkdir -p $(SPARE_CHECKS)
+	$(call spare_clock_tree,eca_slice,$(SPARE_SLICE))
+	$(call spare_clock_tree,eca_top,$(SPARE_TOP))
+
+# PICTURES OF RELEASE 1.2
+# Each whole level with its spare cells marked, over the cells and M1.
+SPARE_PICTURES := $(SPARES_DIR)/pictures
+
+# $(1) level, $(2) layout folder, $(3) resolution
+define spare_picture
+$(SPARE_PICTURES)/$(1)_spares.png: $(2)/15_final.odb flow/image.tcl
+	@mkdir -p $$(@D)
+	DESIGN_NAME=$(1) RESULTS_DIR=$(2) IMAGE_STAGE=15_final IMAGE_SUPPLY=0 BLOCK_LEFS=$(SPARE_SLICE_LEF) \
+	  IMAGE_LAYERS="M1" IMAGE_HIGHLIGHT='spare_*' IMAGE_RESOLUTION=$(3) \
+	  QT_QPA_PLATFORM=offscreen IMAGE_FILE=$$@ $(OPENROAD) -exit flow/image.tcl >$$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+$(eval $(call spare_picture,eca_slice,$(SPARE_SLICE),0.12))
+$(eval $(call spare_picture,eca_top,$(SPARE_TOP),0.3))
+
+.PHONY: spare-pictures
+spare-pictures: $(SPARE_PICTURES)/eca_slice_spares.png $(SPARE_PICTURES)/eca_top_spares.png
+
 # WHOLE SIGN-OFF
-# Every level from a clean checkout to GDS and the ECO on the released top,
-# then the sign-off command on the slice, the released top and the ECO'd top,
-# and the project's own checks on both tops. Each part runs even when one
-# before it failed, so one pass shows every miss; the target fails if any
-# did.
+# Every level from a clean checkout to GDS, the ECO on the released top and
+# the spare fields of release 1.2, then the sign-off command on each
+# configuration (releases 1.0, 1.1 and 1.2) and the project's own checks on
+# every release. Each part runs even when one before it failed, so one pass
+# shows every miss; the target fails if any did.
 SIGNOFF_DIR := build/signoff_all
 SIGNOFF_FLAGS ?=                  # --record renews runs/signoff.csv, or --release applies the release bars
 PROJECT_CHECKS := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-shift-slice scan-shift-top \
   flat-timing flat-timing-refuses check-noc check-noc-refuses clock-trees clock-trees-refuses \
-  xcheck-eco1 scan-shift-eco1 flat-timing-eco1 check-noc-eco1 clock-tree-eco1 saturation-eco1 saturation-eco1-refuses
+  xcheck-eco1 scan-shift-eco1 flat-timing-eco1 check-noc-eco1 clock-tree-eco1 saturation-eco1 saturation-eco1-refuses \
+  spare-reach spare-reach-refuses cell-counts scan-shift-spares flat-timing-spares check-noc-spares clock-tree-spares
 
 .PHONY: signoff layouts
 layouts:
-	$(MAKE) platform synth-slice route-slice gds-slice views-slice synth-top route-top gds-top synth-eco1 eco1
+	$(MAKE) platform synth-slice route-slice gds-slice views-slice synth-top route-top gds-top synth-eco1 eco1 spares spare-reports
 
 signoff: layouts
 	mkdir -p $(SIGNOFF_DIR)
@@ -171,6 +267,8 @@ signoff: layouts
 	$(SIGNOFF) run signoff/eca_slice.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_slice.log || status=1; \
 	$(SIGNOFF) run signoff/eca_top.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_top.log || status=1; \
 	$(SIGNOFF) run signoff/eca_top_eco1.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_top_eco1.log || status=1; \
+	$(SIGNOFF) run signoff/eca_slice_spares.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_slice_spares.log || status=1; \
+	$(SIGNOFF) run signoff/eca_top_spares.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_top_spares.log || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check >$(SIGNOFF_DIR)/$$check.log 2>&1 && echo "PASS  $$check" || { echo "FAIL  $$check"; status=1; }; \
 	done; \

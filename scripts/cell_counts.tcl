@@ -18,12 +18,18 @@ if {$modules != 1} {
     exit 2
 }
 set keywords {module endmodule input output inout wire reg assign supply0 supply1 tri}
-array set count {total 0 buffer 0 tie 0 LVT 0 RVT 0 SLVT 0 SRAM 0}
+array set count {total 0 buffer 0 tie 0 LVT 0 RVT 0 SLVT 0 SRAM 0 physical 0}
 array set other {}
 foreach {match cell} [regexp -all -inline -line {^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(?:\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(} $text] {
     if {$cell in $keywords} continue
     if {![regexp {_ASAP7_75t_(L|R|SL|SRAM)$} $cell -> flavor]} {
         incr other($cell)
+        continue
+    }
+
+    # Taps, decaps and fillers of a layout's netlist are not placed cells.
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} $cell]} {
+        incr count(physical)
         continue
     }
     incr count(total)
@@ -46,6 +52,9 @@ puts [format "%-28s %8d" "standard cells" $count(total)]
 puts [format "%-28s %8d" "  buffers" $count(buffer)]
 puts [format "%-28s %8d" "  ties" $count(tie)]
 puts [format "%-28s %8d" "logic cells (no buf, tie)" $logic]
+if {$count(physical)} {
+    puts [format "%-28s %8d" "taps, decaps, fillers" $count(physical)]
+}
 foreach flavor {LVT RVT SLVT SRAM} {
     puts [format "%-28s %8d %6s%%" "  $flavor" $count($flavor) [percent $count($flavor) $count(total)]]
 }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -83,6 +84,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reach-um", type=float, required=True)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--far-reach-um", type=float)
+    parser.add_argument("--far-registers", nargs="+", default=[])
     parser.add_argument("--report")
     parser.add_argument("--mix", default=MIX_DEFAULT)
     args = parser.parse_args()
@@ -110,21 +113,31 @@ def main():
     # registers against clusters
     results = sorted(serve(registers, extremes), reverse=True)
     worst_distance, worst_name, worst_cluster, worst_point = results[0]
-    outside = [result for result in results if result[0] > args.reach_um]
+    far = [result for result in results if any(fnmatch.fnmatchcase(result[1], pattern) for pattern in args.far_registers)]
+    if args.far_registers and (args.far_reach_um is None or not far):
+        lines.append("FAIL spare reach: cannot run, far registers need --far-reach-um and must match a register")
+        finish(lines, args.report)
+        return 1
+    limits = {result[1]: args.far_reach_um if result in far else args.reach_um for result in results}
+    outside = [result for result in results if result[0] > limits[result[1]]]
     lines.append(f"registers {len(registers)}")
     lines.append(f"whole clusters {len(extremes)} of {len(group_clusters(spares))}")
     lines.append(f"worst register {worst_name} at ({worst_point[0]:.3f}, {worst_point[1]:.3f}) um, "
                  f"{worst_distance:.3f} um from cluster c{worst_cluster}")
     lines.extend(histogram(results, args.reach_um))
+    if far:
+        lines.append(f"far registers {len(far)}, limit {args.far_reach_um:g} um, worst {far[0][1]} "
+                     f"{far[0][0]:.3f} um from cluster c{far[0][2]}")
 
     if outside:
         named = ", ".join(f"{name} ({distance:.1f} um)" for distance, name, _, _ in outside[:5])
         lines.append(f"FAIL spare reach: {len(outside)} of {len(registers)} registers beyond "
-                     f"{args.reach_um:g} um of a whole cluster, first {named}")
+                     f"their reach of a whole cluster, first {named}")
         finish(lines, args.report)
         return 1
-    lines.append(f"PASS spare reach: {len(registers)} registers within {args.reach_um:g} um "
-                 f"of a whole cluster (worst {worst_distance:.1f} um)")
+    near = [result for result in results if result not in far]
+    lines.append(f"PASS spare reach: {len(near)} registers within {args.reach_um:g} um of a whole cluster "
+                 f"(worst {near[0][0]:.1f} um)" + (f", {len(far)} within {args.far_reach_um:g} um" if far else ""))
     finish(lines, args.report)
     return 0
 

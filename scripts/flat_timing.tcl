@@ -37,14 +37,18 @@ proc level_views {run layout_dir} {
   return [list "flow SPEF" $layout_dir/15_final.v $layout_dir/15_final.spef]
 }
 
-# The top's sign-off run is named after its configuration (eca_top_eco1 for
-# the ECO'd top).
+# Sign-off runs are named after their configurations (eca_top_eco1 for the
+# ECO'd top, eca_slice_spares for the slice of release 1.2).
 set top_run eca_top
 if {[info exists ::env(TOP_RUN)]} {
   set top_run $::env(TOP_RUN)
 }
+set slice_run $block
+if {[info exists ::env(SLICE_RUN)]} {
+  set slice_run $::env(SLICE_RUN)
+}
 lassign [level_views $top_run $::env(TOP_LAYOUT_DIR)] top_source top_netlist top_spef
-lassign [level_views $block $::env(SLICE_LAYOUT_DIR)] slice_source slice_netlist slice_spef
+lassign [level_views $slice_run $::env(SLICE_LAYOUT_DIR)] slice_source slice_netlist slice_spef
 if {[info exists ::env(SLICE_NETLIST)]} {
   set slice_netlist $::env(SLICE_NETLIST)
 }

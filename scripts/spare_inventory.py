@@ -188,30 +188,31 @@ def check_connections(spares, components, macros, net_pins):
                 pin_net[(instance, pin)] = net
 
     tie_nets = {}
-    for name, (cluster, kind, _) in spares.items():
+    for name, (cluster, kind, index) in spares.items():
         macro = macros.get(components[name]["master"])
         if macro is None:
             errors.append(f"{name}: master {components[name]['master']} not in any LEF")
             continue
-        expected = f"spare_c{cluster}_low"
+        own_tie = re.compile(rf"^spare_c{cluster}_low_\d+$")
         for pin, info in macro["pins"].items():
             if info["use"] in ("POWER", "GROUND"):
                 continue
             net = pin_net.get((name, pin))
             if kind == "tie":
                 if info["direction"] == "OUTPUT":
+                    expected = f"spare_c{cluster}_low_{index}"
                     if net != expected:
                         errors.append(f"{name}: output {pin} is on net {net}, expected {expected}")
                     tie_nets[name] = net
             elif info["direction"] == "INPUT":
-                if net != expected:
-                    errors.append(f"{name}: input {pin} is on net {net}, expected {expected}")
-                tie_nets[name] = expected
+                if net is None or not own_tie.match(net):
+                    errors.append(f"{name}: input {pin} is on net {net}, expected a tie net of cluster c{cluster}")
+                tie_nets[name] = net
             elif net is not None and len(net_pins[net]) > 1:
                 errors.append(f"{name}: output {pin} is connected to net {net}")
 
     for net, pins in net_pins.items():
-        match = re.match(r"^spare_c(\d\d)_low$", net)
+        match = re.match(r"^spare_c(\d\d)_low_\d+$", net)
         if not match:
             continue
         for instance, pin in pins:
