@@ -1,13 +1,6 @@
 [[macro]]
 name = "fakeram_256x64"
 
-# Hardened slice. Its LEF, GDS and timing views come from the slice layout.
-[[macro]]
-name = "eca_slice"
-lef = "build/pnr/eca_slice/views/eca_slice.lef"
-gds = "build/pnr/eca_slice/eca_slice.gds"
-lib = { slow = "build/pnr/eca_slice/views/eca_slice_SS.lib", typical = "build/pnr/eca_slice/views/eca_slice_TT.lib", fast = "build/pnr/eca_slice/views/eca_slice_FF.lib" }
-
 # MODES
 [[mode]]
 name = "func"

@@ -8,6 +8,13 @@ synth = "build/eco1/synth/eca_top/eca_top.v"
 def = "build/eco1/pnr/eca_top/15_final.def"
 gds = "build/eco1/pnr/eca_top/eca_top.gds"
 
+# Release 1.0 slice. Its LEF, GDS and timing views come from the slice layout.
+[[macro]]
+name = "eca_slice"
+lef = "build/pnr/eca_slice/views/eca_slice.lef"
+gds = "build/pnr/eca_slice/eca_slice.gds"
+lib = { slow = "build/pnr/eca_slice/views/eca_slice_SS.lib", typical = "build/pnr/eca_slice/views/eca_slice_TT.lib", fast = "build/pnr/eca_slice/views/eca_slice_FF.lib" }
+
 # The saturation test of the counters presets them by name, which the
 # mutant runs' flattened netlist cannot build, so it is no extra bench here.
 # make saturation-eco1 runs it on the patched RTL.
