@@ -60,6 +60,10 @@ def describe(name, level):
         return "netlist for LVS", "", "", "every cell, with supply connections"
     if stem == ".spef":
         return "parasitics", " ".join(CORNERS), "", "one set of extraction rules serves every corner"
+    if stem == "_spares.csv":
+        if level == "eca_top":
+            return "spare inventory", "", "", "spare cells of the top and of each slice instance, in top coordinates"
+        return "spare inventory", "", "", "spare cells by cluster, with master, place and tie net"
     match = re.fullmatch(r"_(SS|TT|FF)\.lib", stem)
     if match:
         return "timing model", match.group(1), "func", "scan enable and test mode held at 0; " + SRAM_NOTE
