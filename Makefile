@@ -155,6 +155,18 @@ saturation-eco1-refuses: $(SATURATION_DIR)/released/Veca_tb
 	grep -m1 -E 'CRC_ERRORS of slice [0-9] reads [0-9a-f]{8}, expected ffffffff' $(SATURATION_DIR)/released.log
 	grep -v '^- ' $(SATURATION_DIR)/released.log | tail -n 1 | grep -x 'BENCH FAIL'
 
+# NETS TOUCHED BY ECO 1
+# Every net whose wires differ between the released top and the ECO'd top,
+# against the nets that the ECO script changed. The difference is the nets
+# that the router moved besides them, which sign-off's nets_rerouted counts.
+$(ECO1_PNR)/13_eco_rerouted.rpt: $(ECO1_PNR)/15_final.odb scripts/rerouted_nets.py
+	$(PYTHON_EXE) scripts/rerouted_nets.py --start $(TOP_DIR)/15_final.def --final $(ECO1_PNR)/15_final.def \
+	  --changed <(grep '^rerouted ' $(ECO1_PNR)/13_eco_changes.rpt) >$@
+	grep -E '^(touched in all|touched and not listed)' $@
+
+.PHONY: eco1-rerouted
+eco1-rerouted: $(ECO1_PNR)/13_eco_rerouted.rpt
+
 # CHECKS OF RELEASE 1.2
 # The spare reach of both final layouts, as the plan derives it, and its
 # refusal of the slice with one cluster taken out. The 72 registers of two
@@ -238,7 +250,7 @@ $(SPARE_PICTURES)/$(1)_spares.png: $(2)/15_final.odb flow/image.tcl
 	  IMAGE_LAYERS="M1" IMAGE_HIGHLIGHT='spare_*' IMAGE_RESOLUTION=$(3) \
 	  QT_QPA_PLATFORM=offscreen IMAGE_FILE=$$@ $(OPENROAD) -exit flow/image.tcl >$$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 endef
-$(eval $(call spare_picture,eca_slice,$(SPARE_SLICE),0.12))
+$(eval $(call spare_picture,eca_slice,$(SPARE_SLICE),0.2))
 $(eval $(call spare_picture,eca_top,$(SPARE_TOP),0.3))
 
 .PHONY: spare-pictures
@@ -259,7 +271,7 @@ PROJECT_CHECKS := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-s
 
 .PHONY: signoff layouts
 layouts:
-	$(MAKE) platform synth-slice route-slice gds-slice views-slice synth-top route-top gds-top synth-eco1 eco1 spares spare-reports
+	$(MAKE) platform synth-slice route-slice gds-slice views-slice synth-top route-top gds-top synth-eco1 eco1 eco1-rerouted spares spare-reports
 
 signoff: layouts
 	mkdir -p $(SIGNOFF_DIR)
