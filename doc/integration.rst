@@ -17,7 +17,15 @@ both layouts byte for byte and passed again, with the release bars applied
 (the run table, Runs, and the run record "Release run of 1.0"). Figures
 below come from those runs unless another source is named.
 
-Release 1.1 is the block to integrate. Its top is release 1.0's routed top
+Release 1.2 is the block to integrate. It is release 1.1 with a field of
+spare cells at both levels (section Spare cells below), placed in decap and
+filler sites without moving a cell, so the outline, pins, NoC tracks, power
+hook-up, clocks, resets and scan chains below hold for it unchanged. Its
+timing is release 1.1's to within 0.2 ps (run record "Release 1.2: spare
+fields on both levels"), and ``make handoff`` builds both levels' views from
+the release 1.2 databases, with each level's spare inventory.
+
+Release 1.1 is release 1.0's routed top
 with one functional ECO: CRC_ERRORS and FRAMING_ERRORS saturate at
 0xFFFFFFFF (Njombe-ECA interface, section Registers). The ECO adds 393 cells
 in free sites of the west column and moves no cell, pin, port or clock
@@ -354,14 +362,66 @@ outline, and its supply shapes stop at least 1.05 um inside it. The chip must
 place no cell and draw no shape inside the outline other than the NoC wires
 and the supply connections above.
 
+Spare cells
+-----------
+
+Release 1.2 carries a field of spare cells at both levels for metal-only
+fixes (plan, section Spare field). The slice's field is in each of its four
+instances.
+
+=========  ========  =====  ============================================  ========
+Level      Clusters  Cells  Where                                         Reach
+=========  ========  =====  ============================================  ========
+Slice      23        506    whole core around the SRAMs, pitch 24 um      30 um
+Top        26        572    west column (24 x 30 um), north and south     30 um
+                            strips (140 um); none in the channels
+=========  ========  =====  ============================================  ========
+
+* Each cluster holds six tie cells and 16 spares: BUFx4, INVx2, INVx4, two
+  NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2, XNOR2x2,
+  AO22x1 (a multiplexer with the INVx2 on its select) and two DFFHQNx1, all
+  RVT.
+* Names are ``spare_cNN_TYPE_K`` (``spare_c07_nand_1``, ``spare_c12_flop_0``),
+  tie cells ``spare_cNN_tie_K`` and tie nets ``spare_cNN_low_K``. Cells and tie
+  nets are ``dont_touch``.
+* The inventory of each level (``eca_slice_spares.csv``, ``eca_top_spares.csv``
+  in the hand-off) gives every spare's cell, type, centre, orientation and
+  tie net. The top's file also lists the spares of the four slice instances
+  at top coordinates. ``scripts/spare_inventory.py`` writes both from the
+  final DEFs.
+* Every register lies within 30 um of every cell of a whole cluster, which
+  keeps one connection through a spare under 81 ps at SS with an x2 driver.
+  72 registers of ``u_issue_port3.iss_desc`` and ``u_done_port1.arrive_tag``
+  in the top, some of which stand in the channel between the slice rows, are
+  within 60 um (``make spare-reach``).
+
+Using a spare
+~~~~~~~~~~~~~
+
+* Every input of a spare, the flops' D and clock too, sits on its group's
+  tie net, one M2 wire with a V1 via to each input pin. The outputs are open.
+* To use a spare, remove the V1 vias of its inputs from the tie wire, cut the
+  M2 wire back where the spare was the last on it, and draw new wires from
+  its pins. No other tie connection changes, and the tie cell stays.
+* A spare flop is no clock sink and is on no scan chain. Clock it from the
+  nearest leaf net of the tree (``clknet_leaf_*``) of the right clock gate.
+  The project's clock-tree check then counts one more register on that leaf,
+  and sign-off's ``[frozen]`` ``clock_tree`` reports the added sink, which the
+  change lists under ``except``. The flop stays out of scan unless the change
+  also cuts a chain between two neighbours and stitches it in.
+* A metal-only change is signed off with ``[frozen]`` ``start`` = the release
+  1.2 final DEF and ``keep`` = ``base_layers``, which holds every cell in its
+  place, decaps and fillers too. Using a spare rewires V1 and M2 over it, so
+  those layers cannot also be held with ``layers``.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
 from the final layouts and the last whole sign-off run, with a manifest that
-lists every file and its checksum. ``make handoff-check`` then reads the top's
-views back in a fresh timing session and compares the worst slack with that
-sign-off run.
+lists every file and its checksum. ``make handoff-check`` then reads each
+level's views back in a fresh timing session and compares the worst slack
+with that level's sign-off run.
 
 ==============  ==============================================================================
 View            Contents
@@ -377,6 +437,7 @@ SDC             standalone, one per mode and corner, with the port budgets count
                 reference pin chosen by that corner's clock arrivals
 Reports         the sign-off report, the IR-drop voltage and current maps, and the timing
                 reports of each mode and corner
+Spares          the spare inventory of the level (section Spare cells)
 ==============  ==============================================================================
 
 SRAM model
@@ -416,8 +477,10 @@ withdrawn SRAM shape, synthesizes and lays out both levels to GDS, writes the
 slice's views, and runs the sign-off command on each level and then the
 project's own checks. In release-1 it took 51 min 31 s on 8 threads, with
 the slice's release run beside it. For release 1.1 it also applies ECO 1 to
-the released top and signs off the ECO'd top. ``make handoff`` then writes
-the views above from those layouts.
+the released top and signs off the ECO'd top, and for release 1.2 it places
+the spare fields on both levels and signs off both. ``make handoff`` then
+writes the views above from the release 1.2 layouts, and ``make
+handoff-check`` reads back both levels' views.
 
 The tools, their versions and which one runs each step are listed in the
 tool notes (Tools) in ``tools/``, section Which tool runs each step. The open

@@ -211,6 +211,106 @@ extraction.
      - 18,920 synthesized, 393 cells added
      - 75.8% of the core, slices included
 
+   * - spares-a
+     - before cf3ddbe
+     - ``eca_slice``
+     - spare trial: placer and router, one tie net a cluster
+     - +91.6 (OpenRCX)
+     - 0
+     - +9.3 (OpenRCX)
+     - none
+     - 0 router violations, 76 other nets moved
+     - 480 spares in 24 clusters
+     - not measured
+   * - spares-b
+     - before cf3ddbe
+     - ``eca_slice``
+     - spare trial: as spares-a, tie nets held to M2
+     - not read
+     - not read
+     - not read
+     - none
+     - 0 router violations, 94 other nets moved
+     - 460 spares in 23 clusters
+     - not measured
+   * - spares-c
+     - before cf3ddbe
+     - ``eca_slice``
+     - spare trial: four groups a cluster on free M2 tracks, router
+     - not read
+     - not read
+     - not read
+     - none
+     - 0 router violations, 61 other nets moved
+     - 460 spares in 23 clusters
+     - not measured
+   * - spares-d
+     - before cf3ddbe
+     - ``eca_slice``
+     - spare trial: tie wires drawn, scan flop and x1 XOR in the mix
+     - not read
+     - not read
+     - not read
+     - none
+     - 70 violations (shorts at M2 pins, end-of-line)
+     - 440 spares in 22 clusters
+     - not measured
+   * - spares-e
+     - before cf3ddbe
+     - ``eca_slice``
+     - spare trial: final cells, four groups: reach FAIL (39 registers up to 33.5 um)
+     - not read
+     - not read
+     - not read
+     - none
+     - 0 violations, 0 other nets moved
+     - 400 spares in 20 clusters
+     - not measured
+   * - spares-f
+     - cf3ddbe
+     - ``eca_slice``
+     - spare stage: six groups a cluster, tie wires drawn
+     - +91.6 (OpenRCX)
+     - 0
+     - +9.3 (OpenRCX)
+     - none
+     - 0 violations, 0 other nets moved
+     - 506 spares in 23 clusters
+     - not measured
+   * - spares-f
+     - cf3ddbe
+     - ``eca_top``
+     - spare stage on release 1.1, release 1.2 slice views
+     - +25.6 (OpenRCX)
+     - 0
+     - +10.0 (OpenRCX)
+     - none
+     - 0 violations, 0 other nets moved
+     - 572 spares in 26 clusters
+     - not measured
+   * - spares-signoff-1
+     - a4c0b40
+     - ``eca_slice_spares``
+     - release 1.2 slice, whole sign-off with record: SIGNOFF PASS (an earlier run on the draft configuration failed structure, frozen and goals)
+     - +90.6
+     - 0
+     - +9.3
+     - none
+     - 0 router violations
+     - 21,013 synthesized, 26,315 placed
+     - 71.7% of the core, macros included
+   * - spares-signoff-1
+     - a4c0b40
+     - ``eca_top_spares``
+     - release 1.2 top on the release 1.2 slice, whole sign-off with record: SIGNOFF PASS
+     - +26.1
+     - 0
+     - +9.9
+     - none
+     - 0 router violations
+     - 18,920 synthesized, 29,739 placed, 572 spares
+     - 75.8% of the core, slices included
+
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
 tree at dc573c3, where only the Makefile's default for the slice's timing
@@ -295,3 +395,8 @@ and the clean-clone run release-1.1 in "Release run of 1.1".
 The gap between the flow's own extraction and sign-off's, behind the "flow's
 own" figures of the ECO rows, is studied in "Flow extraction against
 sign-off extraction".
+
+The runs spares-a to spares-f and spares-signoff-1 of release 1.2's spare
+fields are recorded in "Release 1.2: spare fields on both levels". The spare
+rows' OpenRCX
+figures are the stage's own timing on sign-off's kind of extraction.

@@ -14,6 +14,21 @@ eca_slice,setup_slack_ns,0.090678
 eca_slice,synth_cells,21013
 eca_slice,timed_endpoints,21765
 eca_slice,wire_length_um,220746
+eca_slice_spares,bench_chunk_cycles,261
+eca_slice_spares,bench_sector_latency,8
+eca_slice_spares,cell_area_um2,4075.61
+eca_slice_spares,core_area_um2,13489.5
+eca_slice_spares,die_area_um2,13999.4
+eca_slice_spares,excepted_endpoints,4
+eca_slice_spares,exceptions,4
+eca_slice_spares,hold_slack_ns,0.009296
+eca_slice_spares,max_delays_ns,1
+eca_slice_spares,period_ns,1
+eca_slice_spares,power_mw,71.6828
+eca_slice_spares,setup_slack_ns,0.090565
+eca_slice_spares,synth_cells,21013
+eca_slice_spares,timed_endpoints,21765
+eca_slice_spares,wire_length_um,220891
 eca_top,bench_chunk_cycles,261
 eca_top,bench_sector_latency,8
 eca_top,cell_area_um2,4528.53
@@ -44,3 +59,18 @@ eca_top_eco1,setup_slack_ns,0.026105
 eca_top_eco1,synth_cells,18920
 eca_top_eco1,timed_endpoints,34226
 eca_top_eco1,wire_length_um,532937
+eca_top_spares,bench_chunk_cycles,261
+eca_top_spares,bench_sector_latency,8
+eca_top_spares,cell_area_um2,4628.49
+eca_top_spares,core_area_um2,81939.5
+eca_top_spares,die_area_um2,83193.7
+eca_top_spares,excepted_endpoints,2200
+eca_top_spares,exceptions,10
+eca_top_spares,hold_slack_ns,0.009946
+eca_top_spares,max_delays_ns,13.5
+eca_top_spares,period_ns,1
+eca_top_spares,power_mw,312.458
+eca_top_spares,setup_slack_ns,0.026105
+eca_top_spares,synth_cells,18920
+eca_top_spares,timed_endpoints,34226
+eca_top_spares,wire_length_um,533095

@@ -12,14 +12,13 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 
 <img src="runs/eca_top_routed.png" width="400" alt="Routed top up to M6, supply mesh hidden: west column, 2x2 slice array, crossing buffers in the channels, port strips">
 
-Release 1.1 is signed off: on a clean clone of d614aee, `make signoff`
-rebuilt release 1.0 unchanged, applied ECO 1 (saturating error counters) to
-the released top, gave SIGNOFF PASS on the slice, the released top and the
-ECO'd top, and every project check passed; the sign-off command then passed
-again on all three with the release bars applied, and the hand-off views
-were built from the ECO'd top and read back (run release-1.1). Release 1.0
-(run release-1, f82dc81) still rebuilds byte for byte. The figures rest on
-the SRAM's typical-only timing view and on the kit's decks as far as they go
+Release 1.2 adds a field of spare cells to both levels for later
+metal-only fixes, with no cell of release 1.1 moved and no released wire
+touched. Both release 1.2 levels give SIGNOFF PASS on their own
+configurations (run spares-signoff-1, working tree at a4c0b40; see Release
+1.2). Release 1.1 (run release-1.1, d614aee) and release 1.0 (run
+release-1, f82dc81) were signed off on clean clones. The figures rest on the
+SRAM's typical-only timing view and on the kit's decks as far as they go
 (see Open points).
 
 ## Targets and results
@@ -55,6 +54,42 @@ the specification's estimate: the slice is 4% under it, and the top is over
 because of the 1,820 crossing buffers and 2,583 port buffers that the
 floorplan asks for, and 26% more logic of its own than the estimate.
 Nothing was added to reach a size.
+
+## Release 1.2
+
+Release 1.2 places 23 clusters of spare cells in the slice (in each of its
+four instances) and 26 in the top's west column and port strips, none in the
+channels between the slices. Each cluster has 16 spares (buffer, inverters,
+NAND2, NOR2, AOI, OAI, XOR2, XNOR2, AO22 as a multiplexer, two flops, all
+RVT) and six tie cells, and every register lies within 30 um of a whole
+cluster. The stage (`flow/spares/place.tcl`) starts from the released final
+databases, puts the spares only into decap and filler sites next to free M2
+tracks, and draws their tie wires itself, so no released cell or wire moves.
+Each level has its own sign-off configuration (`signoff/eca_slice_spares.toml`,
+`signoff/eca_top_spares.toml`) with the locked limits, a frozen table on the
+released DEF and goals on the field's size and a 2 ps timing margin. The
+plan's section Spare field derives the mix and the reach, the integration
+notes say how to use a spare, and the run record "Release 1.2: spare fields
+on both levels" gives the trials and figures.
+
+| Figure | Release 1.0 slice | Release 1.2 slice | Release 1.1 top | Release 1.2 top | Run |
+|---|---|---|---|---|---|
+| Setup, all modes at SS | +90.7 ps | +90.6 ps | +26.1 ps | +26.1 ps | release-1.1, spares-signoff-1 |
+| Hold, all modes at FF | +9.3 ps | +9.3 ps | +9.9 ps | +9.9 ps | release-1.1, spares-signoff-1 |
+| Placed cells, SLVT share | 25,809, 0.2% | 26,315, 0.2% | 29,167, 4.8% | 29,739, 4.7% | `make cell-counts` |
+| Spare cells added (1% to 2%), clusters | | 506 (1.96%), 23 | | 572 (1.96%), 26 | spares-signoff-1 |
+| Nets rerouted (goal: the tie nets) | | 138 of 138 | 1,038 (ECO 1) | 156 of 156 | spares-signoff-1 |
+| Spare reach (30 um) | | worst 27.4 um | | worst 28.2 um, 54.6 um for two port buses (60 um) | `make spare-reach` |
+| Power, leakage (workload) | 71.68 mW, 1.0369 mW | 71.68 mW, 1.0369 mW | 312.46 mW, 0.2893 mW | 312.46 mW, 0.2894 mW | spares-signoff-1 |
+| Decap cells taken | | 282 (4,856 sites) | | 279 (5,478 sites) | stage report |
+
+- The top's 1.1 figures in the ECO's run (926 changed nets against
+  sign-off's 1,038) are traced by `make eco1-rerouted`: the other 112 nets
+  were moved by the router, 106 of them at the pins of the 64 cells swapped
+  to SLVT. The release 1.2 stages count every touched net the way sign-off
+  does, and the two agree.
+- The saturation test's two saturating arms of release 1.1 are reached only
+  by the project check on the RTL, as before.
 
 ## Release 1.1
 
