@@ -124,9 +124,10 @@ Sign-off
 Run spares-signoff-1 (commit a4c0b40, working tree, 8 threads) gave SIGNOFF
 PASS on ``signoff/eca_slice_spares.toml`` (29 checks) and
 ``signoff/eca_top_spares.toml`` (30 checks), each with ``--record``, so that
-runs/signoff.csv gained the rows of both and kept every earlier row.
-Excerpts are in ``eca_slice_spares-signoff.txt`` and
-``eca_top_spares-signoff.txt``::
+runs/signoff.csv gained the rows of both and kept every earlier row. The
+clean-clone run release-1.2 repeated both and passed the release bars
+(record "Release run of 1.2"), whose logs are excerpted in
+``eca_slice_spares-signoff.txt`` and ``eca_top_spares-signoff.txt``::
 
     PASS  frozen       7 of 7 items passed, 110 s
             note: clock_tree: frozen.except allows 52 changes

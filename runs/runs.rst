@@ -310,6 +310,28 @@ extraction.
      - 0 router violations
      - 18,920 synthesized, 29,739 placed, 572 spares
      - 75.8% of the core, slices included
+   * - release-1.2
+     - 03e80c4
+     - ``eca_slice_spares``
+     - clean clone, ``make signoff`` over releases 1.0 to 1.2 with record, release run: SIGNOFF PASS, layout as spares-f
+     - +90.6
+     - 0
+     - +9.3
+     - none
+     - 0 router violations
+     - 21,013 synthesized, 26,315 placed, 506 spares
+     - 71.7% of the core, macros included
+   * - release-1.2
+     - 03e80c4
+     - ``eca_top_spares``
+     - clean clone, release 1.2 top: SIGNOFF PASS, release run PASS, layout as spares-f
+     - +26.1
+     - 0
+     - +9.9
+     - none
+     - 0 router violations
+     - 18,920 synthesized, 29,739 placed, 572 spares
+     - 75.8% of the core, slices included
 
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
@@ -397,6 +419,6 @@ own" figures of the ECO rows, is studied in "Flow extraction against
 sign-off extraction".
 
 The runs spares-a to spares-f and spares-signoff-1 of release 1.2's spare
-fields are recorded in "Release 1.2: spare fields on both levels". The spare
-rows' OpenRCX
+fields are recorded in "Release 1.2: spare fields on both levels", and the
+clean-clone run release-1.2 in "Release run of 1.2". The spare rows' OpenRCX
 figures are the stage's own timing on sign-off's kind of extraction.

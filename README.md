@@ -12,14 +12,15 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 
 <img src="runs/eca_top_routed.png" width="400" alt="Routed top up to M6, supply mesh hidden: west column, 2x2 slice array, crossing buffers in the channels, port strips">
 
-Release 1.2 adds a field of spare cells to both levels for later
-metal-only fixes, with no cell of release 1.1 moved and no released wire
-touched. Both release 1.2 levels give SIGNOFF PASS on their own
-configurations (run spares-signoff-1, working tree at a4c0b40; see Release
-1.2). Release 1.1 (run release-1.1, d614aee) and release 1.0 (run
-release-1, f82dc81) were signed off on clean clones. The figures rest on the
-SRAM's typical-only timing view and on the kit's decks as far as they go
-(see Open points).
+Release 1.2 is signed off: on a clean clone of 03e80c4, `make signoff`
+rebuilt releases 1.0 and 1.1 unchanged, placed the spare fields of release
+1.2 on both levels (no cell of release 1.1 moved, no released wire touched),
+gave SIGNOFF PASS on all five configurations and passed all 28 project
+checks; the sign-off command then passed again on both release 1.2 levels
+with the release bars applied, and both levels' hand-off views were built
+and read back (run release-1.2, record "Release run of 1.2"). The figures
+rest on the SRAM's typical-only timing view and on the kit's decks as far as
+they go (see Open points).
 
 ## Targets and results
 
@@ -74,14 +75,14 @@ on both levels" gives the trials and figures.
 
 | Figure | Release 1.0 slice | Release 1.2 slice | Release 1.1 top | Release 1.2 top | Run |
 |---|---|---|---|---|---|
-| Setup, all modes at SS | +90.7 ps | +90.6 ps | +26.1 ps | +26.1 ps | release-1.1, spares-signoff-1 |
-| Hold, all modes at FF | +9.3 ps | +9.3 ps | +9.9 ps | +9.9 ps | release-1.1, spares-signoff-1 |
-| Placed cells, SLVT share | 25,809, 0.2% | 26,315, 0.2% | 29,167, 4.8% | 29,739, 4.7% | `make cell-counts` |
-| Spare cells added (1% to 2%), clusters | | 506 (1.96%), 23 | | 572 (1.96%), 26 | spares-signoff-1 |
-| Nets rerouted (goal: the tie nets) | | 138 of 138 | 1,038 (ECO 1) | 156 of 156 | spares-signoff-1 |
-| Spare reach (30 um) | | worst 27.4 um | | worst 28.2 um, 54.6 um for two port buses (60 um) | `make spare-reach` |
-| Power, leakage (workload) | 71.68 mW, 1.0369 mW | 71.68 mW, 1.0369 mW | 312.46 mW, 0.2893 mW | 312.46 mW, 0.2894 mW | spares-signoff-1 |
-| Decap cells taken | | 282 (4,856 sites) | | 279 (5,478 sites) | stage report |
+| Setup, all modes at SS | +90.7 ps | +90.6 ps | +26.1 ps | +26.1 ps | release-1.1, release-1.2 |
+| Hold, all modes at FF | +9.3 ps | +9.3 ps | +9.9 ps | +9.9 ps | release-1.1, release-1.2 |
+| Placed cells, SLVT share | 25,809, 0.2% | 26,315, 0.2% | 29,167, 4.8% | 29,739, 4.7% | release-1.2, `make cell-counts` |
+| Spare cells added (1% to 2%), clusters | | 506 (1.96%), 23 | | 572 (1.96%), 26 | release-1.2 |
+| Nets rerouted (goal: the tie nets) | | 138 of 138 | 1,038 (ECO 1) | 156 of 156 | release-1.2 |
+| Spare reach (30 um) | | worst 27.4 um | | worst 28.2 um, 54.6 um for two port buses (60 um) | release-1.2, `make spare-reach` |
+| Power, leakage (workload) | 71.68 mW, 1.0369 mW | 71.68 mW, 1.0369 mW | 312.46 mW, 0.2893 mW | 312.46 mW, 0.2894 mW | release-1.2 |
+| Decap cells taken | | 282 (4,856 sites) | | 279 (5,478 sites) | release-1.2, stage report |
 
 - The top's 1.1 figures in the ECO's run (926 changed nets against
   sign-off's 1,038) are traced by `make eco1-rerouted`: the other 112 nets
@@ -90,6 +91,13 @@ on both levels" gives the trials and figures.
   does, and the two agree.
 - The saturation test's two saturating arms of release 1.1 are reached only
   by the project check on the RTL, as before.
+- Run release-1.2 (clean clone of 03e80c4): `make signoff` over releases 1.0
+  to 1.2 took 134 min 25 s on 8 threads, so it stays one target; `signoff
+  run --release` passed on `eca_slice_spares` (30 checks) and
+  `eca_top_spares` (31); `make handoff handoff-check` passed with both
+  levels read back equal to sign-off. No metal-only change has been made
+  with the spares yet, and the top's two far port buses are the field's
+  weak point (plan, section Spare field).
 
 ## Release 1.1
 
@@ -150,9 +158,9 @@ frozen since 7c307ef.
 
 To rebuild and hand off from a clean checkout:
 
-    make signoff          # both levels to GDS, sign-off and the project's checks
-    make handoff          # views into build/handoff/LEVEL/, with MANIFEST.csv
-    make handoff-check    # the top's views read back against sign-off
+    make signoff          # releases 1.0 to 1.2 to GDS, sign-off and the project's checks
+    make handoff          # release 1.2 views into build/handoff/LEVEL/, with MANIFEST.csv
+    make handoff-check    # both levels' views read back against sign-off
 
 ## Open points
 
