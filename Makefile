@@ -14,6 +14,7 @@ include flow/layout.mk
 include flow/checks.mk
 include tools/eco.mk
 include tools/spares.mk
+include tools/eco2.mk
 
 # Release 1.2 hands off both levels with their spare fields.
 HANDOFF_SLICE_FINAL := $(SPARE_SLICE)/15_final
@@ -69,7 +70,7 @@ checks:
 # has a folder of its own.
 CI_DIR := build/ci
 
-.PHONY: bench bench-eco1 early-slice early-top
+.PHONY: bench bench-eco1 bench-eco2 early-slice early-top
 
 bench:
 	$(SIGNOFF) run signoff/eca_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
@@ -77,6 +78,9 @@ bench:
 # The ECO's configuration on the patched copy.
 bench-eco1: eco1-src
 	$(SIGNOFF) run signoff/eca_top_eco1.toml --only lock,design,bench --out $(CI_DIR)/bench_eco1
+
+bench-eco2: eco2-src
+	$(SIGNOFF) run signoff/eca_top_eco2.toml --only lock,design,bench --out $(CI_DIR)/bench_eco2
 
 early-slice: $(PNR_DIR)/eca_slice/9_check_placed.odb
 	$(SIGNOFF) run signoff/eca_slice.toml --early $(PNR_DIR)/eca_slice/8_place.def --out $(CI_DIR)/early_slice
@@ -90,14 +94,17 @@ ci:
 	mkdir -p $(CI_DIR)
 	$(MAKE) bench >$(CI_DIR)/bench.log 2>&1 & bench_pid=$$!; \
 	$(MAKE) bench-eco1 >$(CI_DIR)/bench_eco1.log 2>&1 & eco_pid=$$!; \
+	$(MAKE) bench-eco2 >$(CI_DIR)/bench_eco2.log 2>&1 & eco2_pid=$$!; \
 	$(MAKE) checks platform synth-slice place-slice check-placed-refuses check-floorplan check-floorplan-refuses \
 	  equiv-slice equiv-refuses early-slice views-slice synth-top early-top check-withdrawn; flow_status=$$?; \
 	wait $$bench_pid; bench_status=$$?; \
 	wait $$eco_pid; eco_status=$$?; \
+	wait $$eco2_pid; eco2_status=$$?; \
 	tail -40 $(CI_DIR)/bench.log; \
 	tail -20 $(CI_DIR)/bench_eco1.log; \
-	echo "flow $$flow_status, bench $$bench_status, ECO bench $$eco_status"; \
-	test $$flow_status -eq 0 -a $$bench_status -eq 0 -a $$eco_status -eq 0
+	tail -20 $(CI_DIR)/bench_eco2.log; \
+	echo "flow $$flow_status, bench $$bench_status, ECO benches $$eco_status $$eco2_status"; \
+	test $$flow_status -eq 0 -a $$bench_status -eq 0 -a $$eco_status -eq 0 -a $$eco2_status -eq 0
 
 # QUICK BENCH
 # The bench in Verilator alone, without the sign-off command's other checks.

@@ -355,7 +355,10 @@ Registers
 The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses
 (``ahb_hsize`` = 2) at word-aligned addresses are supported. Any other size,
 an unaligned address or an unmapped address gets the two-cycle ERROR response.
-Writes to read-only registers are ignored with OKAY. ``ahb_hburst`` and
+From release 1.3 on, a write to a read-only register (ID, STATUS, DEFER_HWM or
+any counter) gets the same ERROR response and changes nothing. A write to
+CONFIG answers OKAY. Up to release 1.2, writes to read-only registers are
+ignored with OKAY. ``ahb_hburst`` and
 ``ahb_hprot`` are not used. ``ahb_hreadyout`` is high whenever the slave has no
 transfer in progress, also during reset.
 
@@ -370,8 +373,10 @@ transfer in progress, also during reset.
    * - 0x00
      - ID
      - RO
-     - 0x45434131
-     - Block identifier
+     - 0x45434132
+     - Block identifier: "ECA" in ASCII in bits 31:8 and the block revision in
+       ASCII in bits 7:0, "1" (0x31) up to release 1.2 and "2" (0x32) from
+       release 1.3
    * - 0x04
      - CONFIG
      - RW
