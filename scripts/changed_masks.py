@@ -126,6 +126,8 @@ class Differences:
         self.layouts = {"before": before, "after": after}
         self.shapes = defaultdict(lambda: {"before": 0, "after": 0})
         self.cells_per_layer = defaultdict(set)
+        self.windows = defaultdict(list)
+        self.labels = set()
         self.instances = defaultdict(lambda: {"before": 0, "after": 0})
         self.placed = defaultdict(set)
         self.cells_only = {"before": [], "after": []}
@@ -134,6 +136,7 @@ class Differences:
         self.cell = None
         self.layer = None
         self.drawn_cache = {}
+        self.count_cache = {}
 
     def count_shapes(self, side, cell, key, count):
         if count:
@@ -152,6 +155,13 @@ class Differences:
             self.drawn_cache[(side, cell_index)] = keys
         return self.drawn_cache[(side, cell_index)]
 
+    def shape_count(self, side, cell, key):
+        if (side, cell.cell_index(), key) not in self.count_cache:
+            layout = self.layouts[side]
+            shapes = db.RecursiveShapeIterator(layout, cell, layout.find_layer(*key))
+            self.count_cache[(side, cell.cell_index(), key)] = sum(1 for _ in shapes.each())
+        return self.count_cache[(side, cell.cell_index(), key)]
+
     def run(self, top_before, top_after):
         diff = db.LayoutDiff()
 
@@ -162,13 +172,26 @@ class Differences:
             self.layer = (info.layer, info.datatype)
 
         def shape(side):
-            return lambda shape, properties: self.count_shapes(side, self.cell, self.layer, 1)
+            def record(shape, properties):
+                self.count_shapes(side, self.cell, self.layer, 1)
+                self.windows[(self.cell, self.layer)].append(shape.bbox())
+            return record
+
+        def label(side):
+            def record(text, properties):
+                self.count_shapes(side, self.cell, self.layer, 1)
+                self.labels.add(self.layer)
+            return record
 
         def instance(side):
             def record(array, properties):
-                child = self.layouts[side].cell(array.cell_index)
+                layout = self.layouts[side]
+                child = layout.cell(array.cell_index)
                 self.instances[(self.cell, child.name)][side] += array.size()
                 self.placed[(self.cell, child.name)].add((side, child.cell_index()))
+                for key in self.drawn(side, child.cell_index()):
+                    self.count_shapes(side, self.cell, key, array.size() * self.shape_count(side, child, key))
+                    self.windows[(self.cell, key)].append(array.bbox(layout, layout.find_layer(*key)))
             return record
 
         def dbu_differs(dbu_before, dbu_after):
@@ -177,9 +200,11 @@ class Differences:
         diff.on_begin_cell = begin_cell
         diff.on_begin_layer = begin_layer
         diff.on_dbu_differs = dbu_differs
-        for kind in ("polygon", "box", "path", "text", "edge", "edge_pair"):
+        for kind in ("polygon", "box", "path", "edge", "edge_pair"):
             setattr(diff, f"on_{kind}_in_a_only", shape("before"))
             setattr(diff, f"on_{kind}_in_b_only", shape("after"))
+        diff.on_text_in_a_only = label("before")
+        diff.on_text_in_b_only = label("after")
         diff.on_instance_in_a_only = instance("before")
         diff.on_instance_in_b_only = instance("after")
         diff.on_cell_in_a_only = lambda cell: self.cells_only["before"].append(cell.cell_index())
@@ -194,40 +219,44 @@ class Differences:
                  | db.LayoutDiff.NoLayerNames | db.LayoutDiff.NoProperties | db.LayoutDiff.FlattenArrayInsts)
         identical = diff.compare(top_before, top_after, flags, 0)
 
-        # The comparison passes over cells and layers that only one file has,
-        # so their shapes are counted here.
+        # The comparison passes over layers that only one file has, so their
+        # shapes are counted here. Shapes of cells that only one file has are
+        # counted with the instances that place them.
         tops = {"before": top_before, "after": top_after}
-        for side, indexes in self.cells_only.items():
-            layout = self.layouts[side]
-            for cell_index in indexes:
-                cell = layout.cell(cell_index)
-                for index in layout.layer_indexes():
-                    info = layout.get_info(index)
-                    self.count_shapes(side, cell.name, (info.layer, info.datatype), cell.shapes(index).size())
         for side, keys in self.layers_only.items():
             layout = self.layouts[side]
             only = set(self.cells_only[side])
             for key in keys:
                 index = layout.find_layer(*key)
                 for cell in hierarchy(tops[side]):
-                    if cell.cell_index() not in only:
+                    if cell.cell_index() not in only and not cell.shapes(index).is_empty():
                         self.count_shapes(side, cell.name, key, cell.shapes(index).size())
+                        self.windows[(cell.name, key)].append(cell.bbox(index))
         return identical
 
-    def xor_area(self, top_before, top_after, key):
-        dbu = top_before.layout().dbu
+    # A mask is the merged geometry, so a cell's difference on a layer is
+    # measured on everything drawn below that cell, inside the boxes of the
+    # shapes and instances that differ. Outside those boxes both sides hold
+    # the same objects. A split or duplicated wire then differs in records
+    # but not in area.
+    def changed_area(self, key):
         area = 0
-        for name in self.cells_per_layer[key]:
+        for (name, layer), boxes in self.windows.items():
+            if layer != key:
+                continue
+            window = db.Region([box for box in boxes if not box.empty()])
+            if window.is_empty():
+                continue
             regions = []
-            for top in (top_before, top_after):
-                layout = top.layout()
+            for layout in self.layouts.values():
                 cell = layout.cell(name)
                 index = layout.find_layer(*key)
                 if cell is None or index is None:
                     regions.append(db.Region())
                 else:
-                    regions.append(db.Region(cell.shapes(index)))
+                    regions.append(db.Region(db.RecursiveShapeIterator(layout, cell, index, window, False)) & window)
             area += (regions[0] ^ regions[1]).area()
+        dbu = self.layouts["before"].dbu
         return area * dbu * dbu
 
 
@@ -290,15 +319,18 @@ def compare(args, names, allowed):
 
     # Shapes by layer
     changed = set()
+    layers_only = set(differences.layers_only["before"] + differences.layers_only["after"])
+    touched = {key for _, key in differences.windows} | set(differences.shapes)
     rows = [("layer", "gds", "only before", "only after", "xor um2", "cells")]
-    for key in sorted(keys | set(differences.shapes)):
+    for key in sorted(keys | touched):
         counts = differences.shapes.get(key, {"before": 0, "after": 0})
         area = ""
-        cells = ""
-        if counts["before"] or counts["after"]:
-            changed.add(names.mask(key))
-            area = f"{differences.xor_area(top_before, top_after, key):.6f}"
-            cells = abbreviate(differences.cells_per_layer[key])
+        if key in touched:
+            area = differences.changed_area(key)
+            if area > 0 or key in differences.labels or key in layers_only:
+                changed.add(names.mask(key))
+            area = f"{area:.6f}"
+        cells = abbreviate(differences.cells_per_layer[key])
         rows.append((names.name(key), f"{key[0]}/{key[1]}", counts["before"], counts["after"], area, cells))
     lines += table(rows)
 
@@ -310,9 +342,8 @@ def compare(args, names, allowed):
             masks = set()
             for side, cell_index in differences.placed[(parent, child)]:
                 masks |= {names.mask(key) for key in differences.drawn(side, cell_index)}
-            changed |= masks
             rows.append((parent, child, counts["before"], counts["after"], join(names.ordered(masks))))
-            if masks - allowed:
+            if masks & (changed - allowed):
                 for side in counts:
                     outside_instances[parent][side] += counts[side]
         lines += ["", "instance changes"] + table(rows)
@@ -320,6 +351,11 @@ def compare(args, names, allowed):
         if indexes:
             layout = differences.layouts[side]
             lines.append(f"cells only {side}: {abbreviate(layout.cell(index).name for index in indexes)}")
+
+    same = [names.name(key) for key, counts in sorted(differences.shapes.items())
+            if names.mask(key) not in changed and (counts["before"] or counts["after"])]
+    if same:
+        lines += ["", f"shape records differ with the same merged geometry: {', '.join(same)}"]
 
     present = {names.mask(key) for key in keys}
     outside = names.ordered(changed - allowed)
@@ -333,7 +369,9 @@ def compare(args, names, allowed):
                  for parent, counts in sorted(outside_instances.items())]
         problems.append(f"instances of cells drawing those masks changed in {', '.join(parts)}")
     # Anything that the comparison saw but no count above explains fails too.
-    if not identical and not changed and not problems:
+    explained = (differences.shapes or differences.instances or differences.dbu_differs
+                 or any(differences.cells_only.values()) or layers_only)
+    if not identical and not explained:
         problems.append("the hierarchies differ in a way that no shape or instance count shows")
     if problems:
         lines.append("FAIL " + "; ".join(problems))
@@ -375,6 +413,9 @@ def main():
         status = 0 if passed else 1
     except InputError as error:
         lines = [f"FAIL {error}"]
+        status = 2
+    except Exception as error:
+        lines = [f"FAIL comparison stopped: {type(error).__name__}: {error}"]
         status = 2
 
     text = "\n".join(lines) + "\n"
