@@ -212,6 +212,26 @@ spare-reach-delay: scripts/spare_reach_delay.tcl flow/platform.tcl | $(PLATFORM_
 	  2>$(SPARE_CHECKS)/reach_delay.log | grep -E '^(level|eca_)' | tee $(SPARE_CHECKS)/reach_delay.txt
 	test $$(grep -c '^eca_' $(SPARE_CHECKS)/reach_delay.txt) -eq 16
 
+# SPARE MARGIN
+# Share of the register endpoints of each release 1.2 level whose setup
+# slack at SS, on sign-off's extraction, covers one connection through a
+# spare. The session's worst slack must agree with sign-off's.
+SPARE_MARGIN_DIR := $(SPARE_CHECKS)/spare_margin
+
+# $(1) level, $(2) further variables
+spare_margin = MARGIN_LEVEL=$(1) MARGIN_LAYOUT_DIR=$(SPARES_DIR)/pnr/$(1) MARGIN_SIGNOFF_DIR=$(SIGNOFF_OUT)/$(1)_spares \
+  MARGIN_DIR=$(SPARE_MARGIN_DIR) REACH_TABLE=$(SPARE_CHECKS)/reach_delay.txt SDC_FILE=constraints/$(1).sdc $(2) \
+  $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/spare_margin.tcl >$(SPARE_MARGIN_DIR)/$(1).log 2>&1 \
+  || { tail -5 $(SPARE_MARGIN_DIR)/$(1).log; exit 1; }
+
+.PHONY: spare-margin
+spare-margin: scripts/spare_margin.tcl scripts/spare_margin_summary.tcl flow/platform.tcl | $(PLATFORM_DIR)/config.mk
+	rm -rf $(SPARE_MARGIN_DIR)
+	mkdir -p $(SPARE_MARGIN_DIR)
+	$(call spare_margin,eca_slice)
+	$(call spare_margin,eca_top,SLICE_SLOW_LIB=$(SPARE_SLICE)/views/eca_slice_SS.lib)
+	set -o pipefail; scripts/spare_margin_summary.tcl $(SPARE_MARGIN_DIR) eca_slice eca_top | tee $(SPARE_CHECKS)/spare_margin.txt
+
 # Cell count and SLVT share of every released level's final netlist.
 RELEASED_NETLISTS = $(SLICE_DIR)/15_final.v $(TOP_DIR)/15_final.v $(ECO1_PNR)/15_final.v \
   $(SPARE_SLICE)/15_final.v $(SPARE_TOP)/15_final.v

@@ -453,3 +453,139 @@ gate sets most of the cost.
   then as long as the released one, so this is the weakest part of the
   field.
 * ``make spare-reach`` holds both final layouts to these reaches.
+
+Margin for a spare
+~~~~~~~~~~~~~~~~~~
+
+A connection through a spare costs its reach delay once on every path
+through it. ``make spare-margin`` counts, per level and clock, the register
+D inputs whose setup slack at SS, on sign-off's extraction of release 1.2,
+exceeds that cost (the INVx2 to NAND2x1 row, two wires). The script's worst
+slack of each level equals sign-off's (90.565 and 26.105 ps).
+
+.. list-table:: Register endpoints with room for one spare connection
+   :header-rows: 1
+
+   * - Level, clock
+     - Endpoints
+     - Cost at 30 / 20 um (ps)
+     - Share at 30 um
+     - Share at 20 um
+   * - Slice, ``clk``
+     - 4,786
+     - 80.9 / 59.6
+     - 100%
+     - 100%
+   * - Top, ``clk``
+     - 5,708
+     - 73.6 / 54.2
+     - 99.0% (53 short)
+     - 99.5% (24 short)
+   * - Top, ``hclk``
+     - 600
+     - 73.6 / 54.2
+     - 100%
+     - 100%
+
+The registers without room are in the top's counters (``crc_errors``,
+``framing_errors``, ``chunks`` of ``u_core_regs``), ``u_tracker``'s
+``entries_in_use`` and ``held`` bits, and the issue queues' ``room`` flags.
+A change there needs a base-layer fix or a spare on a path with more slack
+ahead of the register. The count leaves out hold, the added load on the
+tapped net, and paths through two spares.
+
+Release 1.3 register change
+---------------------------
+
+From release 1.3 on, a write to a read-only register answers ERROR and ID
+reads 0x45434132 (Njombe-ECA interface, section Registers). The change is
+made in metal on release 1.2's final top, with spares of its west column. No
+cell is added, removed, moved or resized, and the slice stays release 1.2's.
+
+Cone in the released netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB slave sits in the west column between x 22 and 31 um and y 136 and
+150 um, with the address and data pins at the west edge near y 81 um.
+
+* ``u_ahb_slave.error_q`` takes an AO21 (``_31603_``) of the address phase,
+  the address error and the hold term. The address error is an OR4 at the
+  pins, 55 um away, and both it and the address-phase net run on M5 to M7.
+* The registers ``word_q[4:0]`` and ``write_q`` take ``haddr[6:2]`` and
+  ``hwrite`` in an address phase, so their D nets (``_11513_`` to
+  ``_11517_``, ``_19185_``) carry exactly those inputs whenever the address
+  phase is high. They are short nets beside the registers, on M1 to M4.
+* The inverted address phase is ``_14811_``, an INV beside the registers
+  with eight loads.
+* The constant 0x31 of ID is folded into the read multiplexer (OA332 and
+  AO332 terms), so it cannot be changed by rewiring the multiplexer. The
+  read bits 1:0 reach their registers through inverters (``_23384_``,
+  ``_23425_``) from ``_10687_`` and ``_10728_``. ``_10766_`` is high
+  whenever ``word_q`` is not 0: every net whose support is ``word_q`` alone
+  was evaluated over all 32 values, and it is the only one of that form.
+
+New logic
+~~~~~~~~~
+
+The error register's D input becomes its old value ORed with the new term
+in an address phase. ID's two low bits flip while ``word_q`` is 0, since
+0x31 becomes 0x32.
+
+.. list-table:: Spares of cluster ``spare_c12`` (x 20 to 24, y 146 to 150 um)
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+   * - ``nor_0``, ``nor_1``
+     - word bits 2:1 and 4:3 low
+     - D of ``word_q[1]``, ``[2]`` and ``word_q[3]``, ``[4]``
+   * - ``nand_0``
+     - word bits 4:1 not all 0
+     - the two NOR outputs
+   * - ``inv_0``
+     - word bit 0 low
+     - D of ``word_q[0]``
+   * - ``oai21_0``
+     - not a write to a word other than CONFIG
+     - ``inv_0``, ``nand_0``, D of ``write_q``
+   * - ``invx4_0``
+     - old error D inverted
+     - ``_19193_``
+   * - ``oai22_0``
+     - new error D, to ``error_q``
+     - ``_14811_``, ``oai21_0``, ``invx4_0`` twice
+   * - ``xnor_0``
+     - read bit 0 flipped for ID, to ``_23384_``
+     - ``_10687_``, ``_10766_``
+   * - ``mux_0`` (AO22)
+     - read bit 1 flipped for ID, to ``_23425_``
+     - ``_10728_``, ``_10766_``, B inputs left on the tie
+
+All the change fits into one cluster, 2 to 11 um from the registers, and
+every part of it is made with the field's cells. No base-layer change is
+needed.
+
+Wires and layers
+~~~~~~~~~~~~~~~~
+
+* 19 tie vias (V1) are removed from the six tie nets of ``spare_c12``, and
+  each tie wire is cut back on M2 to the pins that stay.
+* 31 pins move. 9 nets are new. 3 nets that lose a pin (``_19193_``,
+  ``_10687_``, ``_10728_``) are drawn again whole. The 8 nets that only
+  gain a pin keep their wires, and a branch runs from the new pin to the
+  nearest point of the old wire. 26 nets change in all, with the tie nets.
+* New wires run on M2 and M3 only, so the change needs the V1, M2, V2 and M3
+  masks. M1, V3 and everything above stay as they are, and no M7 wire is
+  touched. A V1 via's landing on M1 lies inside the cell's pin, so M1
+  keeps its drawn shape. Sign-off's ``[frozen]`` counts such a via as an M1
+  change, so M1 is not on its list of untouched layers.
+
+Delay
+~~~~~
+
+Every changed path is on ``hclk`` (2.5 ns), whose worst setup slack at SS is
+964 ps in release 1.2. From the reach table, each stage with wires of about
+10 um costs 35 to 45 ps. The error path gains four stages, 140 to 180 ps,
+and the read bits one stage, 35 to 45 ps. No ``clk`` path changes, so the
+top's +26.1 ps stands. The added delay can only help hold.
