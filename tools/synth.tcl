@@ -56,9 +56,16 @@ if {[llength $clock_gates]} {
 # SYNTHESIS
 set effort medium
 if {[info exists ::env(SYNTH_EFFORT)]} { set effort $::env(SYNTH_EFFORT) }
-synthesize -effort $effort
+# A change to a released design is built like its release, operator by
+# operator, so that equivalence can prove the unchanged logic against the
+# released layout. A popcount rebuilt in another adder order was left
+# undecided.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)]} { set like_options [list -like $::env(SYNTH_LIKE)] }
+synthesize -effort $effort {*}$like_options
 
 # REPORTS
+report_choices > $out_dir/choices.txt
 report_results > $out_dir/results.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt
