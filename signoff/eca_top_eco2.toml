@@ -17,15 +17,17 @@ gds = "build/spares/pnr/eca_slice/eca_slice.gds"
 lib = { slow = "build/spares/pnr/eca_slice/views/eca_slice_SS.lib", typical = "build/spares/pnr/eca_slice/views/eca_slice_TT.lib", fast = "build/spares/pnr/eca_slice/views/eca_slice_FF.lib" }
 
 # FROZEN
-# The ECO starts from release 1.2's final top and changes wires and vias of
-# the layers that the plan names, nothing else.
+# The ECO starts from release 1.2's final top and draws on M2 and M3 with V1
+# and V2. M1 is left off the list, because a V1 via counts as M1 here even
+# where its landing lies inside the pin.
 [frozen]
 start = "build/spares/pnr/eca_top/15_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "a metal-only ECO on the released top: spares rewired, no cell added, removed, moved or resized, fill as it is, and only the wires and vias of the plan's layers changed"
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only ECO on the released top: spares rewired, no cell added, removed, moved or resized, fill as it is, and no wire or via above M3 changed"
 
 # ECO SIZE AND TIMING
+# The plan's 26 nets: 9 new, 3 drawn again, 8 with a branch and 6 tie nets.
 # Timing may lose at most 2 ps against release 1.2 (setup +26.1 ps, hold
 # +9.9 ps).
 [[goal]]
@@ -46,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 26
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -18,4 +18,18 @@ foreach scene {func_slow shift_slow func_fast shift_fast} {
   set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] min]}]
   puts $report [format "%s %.1f %.1f" $scene $setup $hold]
 }
+
+# Slacks at named pins, where a change asks for them.
+if {[info exists ::env(SLACK_PINS)]} {
+  foreach name $::env(SLACK_PINS) {
+    foreach scene {func_slow shift_slow func_fast shift_fast} {
+      set slacks {}
+      foreach kind {max min} {
+        set ends [find_timing_paths -to [get_pins $name] -scenes $scene -path_delay $kind]
+        lappend slacks [expr {[llength $ends] ? [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]] : "none"}]
+      }
+      puts $report "$name@$scene [join $slacks]"
+    }
+  }
+}
 close $report
