@@ -7,7 +7,9 @@ import sys
 
 MIX_DEFAULT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "spares", "mix.tsv")
 SPARE_NAME = re.compile(r"^spare_c(\d\d)_([a-z0-9]+)_(\d+)$")
+TIE_NET = re.compile(r"^spare_c(\d\d)_low_\d+$")
 COLUMNS = ["level", "cluster", "cell", "type", "master", "x_um", "y_um", "orientation", "tie_net"]
+USE_COLUMNS = ["state", "use"]
 
 # orientation as mirror in x, mirror in y
 ORIENT_FLIPS = {"N": (0, 0), "FN": (1, 0), "FS": (0, 1), "S": (1, 1)}
@@ -179,7 +181,7 @@ def cluster_problems(cluster, members, mix, components):
     return problems
 
 
-def check_connections(spares, components, macros, net_pins):
+def check_connections(spares, components, macros, net_pins, mark_used=False):
     errors = []
     pin_net = {}
     for net, pins in net_pins.items():
@@ -188,16 +190,21 @@ def check_connections(spares, components, macros, net_pins):
                 pin_net[(instance, pin)] = net
 
     tie_nets = {}
+    uses = {}
     for name, (cluster, kind, index) in spares.items():
         macro = macros.get(components[name]["master"])
         if macro is None:
             errors.append(f"{name}: master {components[name]['master']} not in any LEF")
             continue
         own_tie = re.compile(rf"^spare_c{cluster}_low_\d+$")
+        signal_pins = []
+        off_tie = False
+        driving = False
         for pin, info in macro["pins"].items():
             if info["use"] in ("POWER", "GROUND"):
                 continue
             net = pin_net.get((name, pin))
+            signal_pins.append((pin, net))
             if kind == "tie":
                 if info["direction"] == "OUTPUT":
                     expected = f"spare_c{cluster}_low_{index}"
@@ -205,23 +212,39 @@ def check_connections(spares, components, macros, net_pins):
                         errors.append(f"{name}: output {pin} is on net {net}, expected {expected}")
                     tie_nets[name] = net
             elif info["direction"] == "INPUT":
-                if net is None or not own_tie.match(net):
+                if net is not None and own_tie.match(net):
+                    tie_nets[name] = net
+                elif mark_used and net is not None and not TIE_NET.match(net):
+                    off_tie = True
+                    if len(net_pins[net]) < 2:
+                        errors.append(f"{name}: input {pin} is on net {net}, which has no other pin")
+                else:
                     errors.append(f"{name}: input {pin} is on net {net}, expected a tie net of cluster c{cluster}")
-                tie_nets[name] = net
+                    tie_nets[name] = net
             elif net is not None and len(net_pins[net]) > 1:
-                errors.append(f"{name}: output {pin} is connected to net {net}")
+                if mark_used and not TIE_NET.match(net):
+                    driving = True
+                else:
+                    errors.append(f"{name}: output {pin} is connected to net {net}")
+
+        # used spares
+        if off_tie or driving:
+            if not driving:
+                errors.append(f"{name}: inputs leave the tie nets but no output drives another pin")
+            uses[name] = " ".join(f"{pin}={net or '-'}" for pin, net in signal_pins)
+            tie_nets.setdefault(name, "")
 
     for net, pins in net_pins.items():
-        match = re.match(r"^spare_c(\d\d)_low_\d+$", net)
+        match = TIE_NET.match(net)
         if not match:
             continue
         for instance, pin in pins:
             if spares.get(instance, ("",))[0] != match.group(1):
                 errors.append(f"tie net {net} also reaches {instance} {pin}")
-    return tie_nets, errors
+    return tie_nets, uses, errors
 
 
-def own_rows(level, spares, components, macros, units, tie_nets, mix):
+def own_rows(level, spares, components, macros, units, tie_nets, uses, mix):
     order = {kind: position for position, (kind, _, _) in enumerate(mix)}
     rows = []
     for name, (cluster, kind, index) in spares.items():
@@ -230,6 +253,7 @@ def own_rows(level, spares, components, macros, units, tie_nets, mix):
         rows.append({"level": level, "cluster": cluster, "cell": name, "type": kind,
                      "master": component["master"], "x_um": x, "y_um": y,
                      "orientation": component["orientation"], "tie_net": tie_nets.get(name, ""),
+                     "state": "used" if name in uses else "free", "use": uses.get(name, ""),
                      "_key": ("", cluster, order[kind], index)})
     return rows
 
@@ -267,22 +291,28 @@ def block_rows(path, block, components, macros, units, mix):
             cell_x, cell_y = ORIENT_FLIPS[row["orientation"]]
             orientation = FLIPS_ORIENT[(cell_x ^ mirror_x, cell_y ^ mirror_y)]
             match = SPARE_NAME.match(row["cell"])
+            tie_net = f"{instance}/{row['tie_net']}" if row["tie_net"] else ""
+            use = []
+            for item in (row.get("use") or "").split():
+                pin, net = item.split("=", 1)
+                use.append(item if net == "-" else f"{pin}={instance}/{net}")
             rows.append({"level": f"{block} in {instance}", "cluster": row["cluster"],
                          "cell": f"{instance}/{row['cell']}", "type": row["type"],
                          "master": row["master"], "x_um": origin_x + x, "y_um": origin_y + y,
-                         "orientation": orientation, "tie_net": f"{instance}/{row['tie_net']}",
+                         "orientation": orientation, "tie_net": tie_net,
+                         "state": row.get("state") or "free", "use": " ".join(use),
                          "_key": (instance, row["cluster"], order[row["type"]], int(match.group(3)))})
     return rows
 
 
-def write_csv(path, def_path, rows):
+def write_csv(path, def_path, rows, columns):
     with open(path, "w", newline="") as handle:
         handle.write(f"# generated by scripts/spare_inventory.py from {def_path}\n")
         writer = csv.writer(handle)
-        writer.writerow(COLUMNS)
+        writer.writerow(columns)
         for row in rows:
             writer.writerow([f"{row[column]:.3f}" if column in ("x_um", "y_um") else row[column]
-                             for column in COLUMNS])
+                             for column in columns])
 
 
 def print_summary(rows):
@@ -298,6 +328,16 @@ def print_summary(rows):
     print(f"total {len(rows)} spare cells in {len(groups)} clusters")
 
 
+def print_used(rows):
+    counts = {}
+    for row in rows:
+        if row["state"] == "used":
+            where = f"{row['_key'][0]}/c{row['cluster']}" if row["_key"][0] else f"c{row['cluster']}"
+            counts[where] = counts.get(where, 0) + 1
+    by_cluster = ", ".join(f"{where} {count}" for where, count in counts.items()) or "none"
+    print(f"used {sum(counts.values())} spare cells by cluster: {by_cluster}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -307,6 +347,7 @@ def main():
     parser.add_argument("--block-inventory")
     parser.add_argument("--block", default="eca_slice")
     parser.add_argument("--mix", default=MIX_DEFAULT)
+    parser.add_argument("--mark-used", action="store_true")
     args = parser.parse_args()
 
     try:
@@ -330,7 +371,8 @@ def main():
 
         # tie nets and outputs
         net_pins = parse_net_pins(sections["NETS"], only="spare_")
-        tie_nets, connection_errors = check_connections(spares, components, macros, net_pins)
+        tie_nets, uses, connection_errors = check_connections(spares, components, macros, net_pins,
+                                                              args.mark_used)
         errors.extend(connection_errors)
         if errors:
             for error in errors:
@@ -338,7 +380,7 @@ def main():
             print(f"ERROR: {len(errors)} spare cell problems in {args.def_path}", file=sys.stderr)
             return 1
 
-        rows = own_rows(args.level, spares, components, macros, units, tie_nets, mix)
+        rows = own_rows(args.level, spares, components, macros, units, tie_nets, uses, mix)
         if args.block_inventory:
             rows.extend(block_rows(args.block_inventory, args.block, components, macros, units, mix))
         rows.sort(key=lambda row: row["_key"])
@@ -346,8 +388,10 @@ def main():
         print(f"ERROR: {error}", file=sys.stderr)
         return 1
 
-    write_csv(args.out, args.def_path, rows)
+    write_csv(args.out, args.def_path, rows, COLUMNS + USE_COLUMNS if args.mark_used else COLUMNS)
     print_summary(rows)
+    if args.mark_used:
+        print_used(rows)
     return 0
 
 
