@@ -16,16 +16,17 @@ include tools/eco.mk
 include tools/spares.mk
 include tools/eco2.mk
 
-# Release 1.2 hands off both levels with their spare fields.
+# Release 1.3 hands off the top with the register change in metal and the
+# slice of release 1.2.
 HANDOFF_SLICE_FINAL := $(SPARE_SLICE)/15_final
 HANDOFF_SLICE_GDS := $(SPARE_SLICE_GDS)
 HANDOFF_SLICE_VIEW_DIR := $(SPARE_SLICE)/views
 HANDOFF_SLICE_RUN := eca_slice_spares
-HANDOFF_TOP_FINAL := $(SPARE_TOP)/15_final
-HANDOFF_TOP_GDS := $(SPARE_TOP_GDS)
-HANDOFF_TOP_RUN := eca_top_spares
-HANDOFF_INVENTORIES := $(SPARE_SLICE)/eca_slice_spares.csv $(SPARE_TOP)/eca_top_spares.csv
-HANDOFF_RELEASE := release 1.2 (spare fields on release 1.1)
+HANDOFF_TOP_FINAL := $(ECO2_PNR)/15_final
+HANDOFF_TOP_GDS := $(ECO2_GDS)
+HANDOFF_TOP_RUN := eca_top_eco2
+HANDOFF_INVENTORIES := $(SPARE_SLICE)/eca_slice_spares.csv $(ECO2_PNR)/eca_top_spares.csv
+HANDOFF_RELEASE := release 1.3 (register change in metal on release 1.2)
 include tools/handoff.mk
 
 SIGNOFF ?= signoff
@@ -234,7 +235,7 @@ spare-margin: scripts/spare_margin.tcl scripts/spare_margin_summary.tcl flow/pla
 
 # Cell count and SLVT share of every released level's final netlist.
 RELEASED_NETLISTS = $(SLICE_DIR)/15_final.v $(TOP_DIR)/15_final.v $(ECO1_PNR)/15_final.v \
-  $(SPARE_SLICE)/15_final.v $(SPARE_TOP)/15_final.v
+  $(SPARE_SLICE)/15_final.v $(SPARE_TOP)/15_final.v $(ECO2_PNR)/15_final.v
 
 cell-counts:
 	@mkdir -p $(SPARE_CHECKS)
@@ -253,17 +254,17 @@ flat-timing-spares:
 check-noc-spares:
 	$(MAKE) --no-print-directory check-noc TOP_LAYOUT_DIR=$(SPARE_TOP) CHECKS_DIR=$(SPARE_CHECKS)
 
-# $(1) level, $(2) layout folder
+# $(1) level, $(2) layout folder, $(3) log folder
 spare_clock_tree = CLOCK_LEVEL=$(1) CLOCK_LAYOUT_DIR=$(2) CLOCK_SKEW_LIMIT_PS=50 SDC_FILE=constraints/$(1).sdc \
   SLICE_LEF=$(SPARE_SLICE_LEF) SLICE_SLOW_LIB=$(SPARE_SLICE)/views/eca_slice_SS.lib PORT_DRIVERS=0 \
-  openroad -exit scripts/clock_tree.tcl >$(SPARE_CHECKS)/clock_tree_$(1).log 2>&1; \
-  status=$$?; grep '^clock tree' $(SPARE_CHECKS)/clock_tree_$(1).log || tail -5 $(SPARE_CHECKS)/clock_tree_$(1).log; \
+  openroad -exit scripts/clock_tree.tcl >$(3)/clock_tree_$(1).log 2>&1; \
+  status=$$?; grep '^clock tree' $(3)/clock_tree_$(1).log || tail -5 $(3)/clock_tree_$(1).log; \
   test $$status -eq 0
 
 clock-tree-spares:
 	@mkdir -p $(SPARE_CHECKS)
-	$(call spare_clock_tree,eca_slice,$(SPARE_SLICE))
-	$(call spare_clock_tree,eca_top,$(SPARE_TOP))
+	$(call spare_clock_tree,eca_slice,$(SPARE_SLICE),$(SPARE_CHECKS))
+	$(call spare_clock_tree,eca_top,$(SPARE_TOP),$(SPARE_CHECKS))
 
 # PICTURES OF RELEASE 1.2
 # Each whole level with its spare cells marked, over the cells and M1.
@@ -283,32 +284,122 @@ $(eval $(call spare_picture,eca_top,$(SPARE_TOP),0.3))
 .PHONY: spare-pictures
 spare-pictures: $(SPARE_PICTURES)/eca_slice_spares.png $(SPARE_PICTURES)/eca_top_spares.png
 
+# CHECKS OF RELEASE 1.3
+# The ECO'd top with the release 1.2 slice, as for the earlier releases, and
+# the masks that the change needs against release 1.2's GDS.
+ECO2_CHECKS := $(ECO2_DIR)/checks
+ECO2_MASKS := V1,M2,V2,M3
+
+.PHONY: flat-timing-eco2 check-noc-eco2 clock-tree-eco2 eco2-masks eco2-masks-refuses
+flat-timing-eco2:
+	TOP_RUN=eca_top_eco2 SLICE_RUN=eca_slice_spares $(MAKE) --no-print-directory flat-timing \
+	  TOP_LAYOUT_DIR=$(ECO2_PNR) SLICE_LAYOUT_DIR=$(SPARE_SLICE) CHECKS_DIR=$(ECO2_CHECKS)
+
+check-noc-eco2:
+	$(MAKE) --no-print-directory check-noc TOP_LAYOUT_DIR=$(ECO2_PNR) CHECKS_DIR=$(ECO2_CHECKS)
+
+clock-tree-eco2:
+	@mkdir -p $(ECO2_CHECKS)
+	$(call spare_clock_tree,eca_top,$(ECO2_PNR),$(ECO2_CHECKS))
+
+# The GDS writer puts the slice's placement blockages on 31/0, a number that
+# the platform's KLayout technology leaves unnamed.
+changed_masks = $(PYTHON_EXE) scripts/changed_masks.py --top eca_top \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --layer PLACEMENT_BLK=31/0 \
+  --before $(1) --after $(2) --allowed $(3) --report $(4)
+
+# The report is written on every call, so that a failed one never stands as
+# up to date.
+eco2-masks: $(SPARE_TOP_GDS) $(ECO2_GDS) scripts/changed_masks.py | $(PLATFORM_DIR)/config.mk
+	$(call changed_masks,$(SPARE_TOP_GDS),$(ECO2_GDS),$(ECO2_MASKS),$(ECO2_PNR)/masks.rpt)
+	grep -E '^(changed masks|unchanged masks):' $(ECO2_PNR)/masks.rpt
+
+# Release 1.2 placed spare and tie cells on release 1.1, so its base layers
+# differ and the report must fail on the instances.
+eco2-masks-refuses: $(ECO1_GDS) $(SPARE_TOP_GDS) scripts/changed_masks.py | $(PLATFORM_DIR)/config.mk
+	@mkdir -p $(ECO2_CHECKS)
+	$(call changed_masks,$(ECO1_GDS),$(SPARE_TOP_GDS),$(ECO2_MASKS),$(ECO2_CHECKS)/masks_refused.rpt); test $$? -eq 1
+	tail -1 $(ECO2_CHECKS)/masks_refused.rpt | grep '^FAIL masks outside the allowed list changed: .*; instances of cells drawing those masks changed in .*eca_top'
+
+# SPARE INVENTORY OF RELEASE 1.3
+# Spares that the ECO rewired are accepted and marked as used, and the slice
+# rows come from release 1.2's slice inventory.
+$(ECO2_PNR)/eca_top_spares.csv: $(ECO2_PNR)/15_final.odb $(SPARE_SLICE)/eca_slice_spares.csv scripts/spare_inventory.py
+	$(PYTHON_EXE) scripts/spare_inventory.py --def $(ECO2_PNR)/15_final.def --level eca_top --mark-used \
+	  --lef $(SPARE_LEFS) $(SPARE_SLICE_LEF) --block-inventory $(SPARE_SLICE)/eca_slice_spares.csv \
+	  --out $@ >$(ECO2_PNR)/inventory.log || { cat $(ECO2_PNR)/inventory.log; exit 1; }
+	tail -n 1 $(ECO2_PNR)/inventory.log
+
+# A cluster with a used spare no longer counts as whole. The reaches and far
+# registers are release 1.2's.
+.PHONY: eco2-inventory spare-reach-eco2
+eco2-inventory: $(ECO2_PNR)/eca_top_spares.csv
+
+spare-reach-eco2: $(ECO2_PNR)/eca_top_spares.csv scripts/check_spare_reach.py
+	@mkdir -p $(ECO2_CHECKS)
+	status=0; \
+	$(call spare_reach,$(ECO2_PNR)/15_final.def,eca_top,$(SPARE_SLICE_LEF) --far-reach-um $(SPARE_FAR_REACH_UM) \
+	  --far-registers $(foreach pattern,$(SPARE_FAR_REGISTERS),'$(pattern)') --inventory $(ECO2_PNR)/eca_top_spares.csv,$(ECO2_CHECKS)/reach_top.txt) \
+	  || status=1; \
+	grep -E '^(clusters with used spares|registers beyond their reach only|PASS|FAIL)' $(ECO2_CHECKS)/reach_top.txt; exit $$status
+
+# PICTURE OF RELEASE 1.3
+# The changed nets on M2 and M3 around cluster spare_c12, with the spares
+# that the change uses marked.
+ECO2_PICTURE := $(ECO2_DIR)/pictures/eca_top_eco2_changes.png
+
+$(ECO2_PICTURE): $(ECO2_PNR)/15_final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	awk '$$1 == "route" || $$1 == "branch" || $$1 == "tie_net" {print $$2}' $(ECO2_PNR)/13_rewire.rpt >$(@D)/changed_nets.txt
+	DESIGN_NAME=eca_top RESULTS_DIR=$(ECO2_PNR) IMAGE_STAGE=15_final IMAGE_SUPPLY=0 BLOCK_LEFS=$(SPARE_SLICE_LEF) \
+	  IMAGE_LAYERS="M2 M3" IMAGE_HIGHLIGHT='spare_c12_*' IMAGE_NETS=$(@D)/changed_nets.txt IMAGE_AREA="17 133 33 153" \
+	  IMAGE_RESOLUTION=0.02 QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ $(OPENROAD) -exit flow/image.tcl >$@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_PICTURE)
+
 # WHOLE SIGN-OFF
-# Every level from a clean checkout to GDS, the ECO on the released top and
-# the spare fields of release 1.2, then the sign-off command on each
-# configuration (releases 1.0, 1.1 and 1.2) and the project's own checks on
-# every release. Each part runs even when one before it failed, so one pass
-# shows every miss; the target fails if any did.
+# Every level from a clean checkout to GDS, the ECOs on the released top and
+# the spare fields, then the sign-off command on each configuration and the
+# project's own checks on every release. Each part runs even when one before
+# it failed, so one pass shows every miss; the target fails if any did. The
+# releases can also be signed off one at a time (signoff-1.0 to
+# signoff-1.3), each after the whole build.
 SIGNOFF_DIR := build/signoff_all
 SIGNOFF_FLAGS ?=                  # --record renews runs/signoff.csv, or --release applies the release bars
-PROJECT_CHECKS := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-shift-slice scan-shift-top \
-  flat-timing flat-timing-refuses check-noc check-noc-refuses clock-trees clock-trees-refuses \
-  xcheck-eco1 scan-shift-eco1 flat-timing-eco1 check-noc-eco1 clock-tree-eco1 saturation-eco1 saturation-eco1-refuses \
-  spare-reach spare-reach-refuses cell-counts scan-shift-spares flat-timing-spares check-noc-spares clock-tree-spares
+CHECKS_1.0 := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-shift-slice scan-shift-top \
+  flat-timing flat-timing-refuses check-noc check-noc-refuses clock-trees clock-trees-refuses
+CHECKS_1.1 := xcheck-eco1 scan-shift-eco1 flat-timing-eco1 check-noc-eco1 clock-tree-eco1 saturation-eco1 saturation-eco1-refuses
+CHECKS_1.2 := spare-reach spare-reach-refuses cell-counts scan-shift-spares flat-timing-spares check-noc-spares clock-tree-spares
+CHECKS_1.3 := xcheck-eco2 scan-shift-eco2 flat-timing-eco2 check-noc-eco2 clock-tree-eco2 eco2-masks eco2-masks-refuses \
+  bench-eco2-refuses spare-reach-eco2 spare-margin
+CONFIGS_1.0 := eca_slice eca_top
+CONFIGS_1.1 := eca_top_eco1
+CONFIGS_1.2 := eca_slice_spares eca_top_spares
+CONFIGS_1.3 := eca_top_eco2
+RELEASES := 1.0 1.1 1.2 1.3
 
-.PHONY: signoff layouts
+.PHONY: signoff layouts $(addprefix signoff-,$(RELEASES))
 layouts:
-	$(MAKE) platform synth-slice route-slice gds-slice views-slice synth-top route-top gds-top synth-eco1 eco1 eco1-rerouted spares spare-reports
+	$(MAKE) platform synth-slice route-slice gds-slice views-slice synth-top route-top gds-top synth-eco1 eco1 eco1-rerouted \
+	  spares spare-reports synth-eco2 eco2 eco2-report eco2-inventory
 
-signoff: layouts
+# $(1) configurations, $(2) project checks
+define signoff_release
 	mkdir -p $(SIGNOFF_DIR)
 	set -o pipefail; status=0; \
-	$(SIGNOFF) run signoff/eca_slice.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_slice.log || status=1; \
-	$(SIGNOFF) run signoff/eca_top.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_top.log || status=1; \
-	$(SIGNOFF) run signoff/eca_top_eco1.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_top_eco1.log || status=1; \
-	$(SIGNOFF) run signoff/eca_slice_spares.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_slice_spares.log || status=1; \
-	$(SIGNOFF) run signoff/eca_top_spares.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/eca_top_spares.log || status=1; \
-	for check in $(PROJECT_CHECKS); do \
+	for config in $(1); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR)/$$config.log || status=1; \
+	done; \
+	for check in $(2); do \
 	  $(MAKE) $$check >$(SIGNOFF_DIR)/$$check.log 2>&1 && echo "PASS  $$check" || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	exit $$status
+endef
+
+$(addprefix signoff-,$(RELEASES)): signoff-%: layouts
+	$(call signoff_release,$(CONFIGS_$*),$(CHECKS_$*))
+
+signoff: layouts
+	$(call signoff_release,$(foreach release,$(RELEASES),$(CONFIGS_$(release))),$(foreach release,$(RELEASES),$(CHECKS_$(release))))

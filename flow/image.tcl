@@ -34,6 +34,17 @@ proc draw_picture {} {
     select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 3
   }
 
+  # Nets listed in a file, one a line, for the wires that an ECO drew.
+  if {[info exists ::env(IMAGE_NETS)]} {
+    set channel [open $::env(IMAGE_NETS)]
+    foreach name [split [read $channel] \n] {
+      if {$name ne ""} {
+        select -type Net -name $name -highlight 4
+      }
+    }
+    close $channel
+  }
+
   # Small pictures for the run records take a coarser resolution.
   set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
   set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$::results/$::stage.png"}]
