@@ -105,3 +105,19 @@ $(ECO2_PNR)/13_eco_slacks.rpt: $(ECO2_PNR)/15_final.odb flow/rcx.tcl flow/spares
 .PHONY: eco2 eco2-report
 eco2: $(ECO2_GDS)
 eco2-report: $(ECO2_PNR)/13_eco_slacks.rpt
+
+# CHECKS OF THE ECO'D TOP
+# The four-state reset check on the patched RTL, and the scan chains
+# followed through the ECO'd final netlist with the release 1.2 slice.
+$(ECO2_DIR)/sims/eca_top.v: tools/write_netlist.tcl $(ECO2_PNR)/15_final.odb
+	@mkdir -p $(@D)
+	DATABASE=$(ECO2_PNR)/15_final.odb NETLIST=$@ REMOVED_PORTS= \
+	  $(LAYPNR) -threads $(TOOL_THREADS) -exit -log $(@D)/eca_top.log tools/write_netlist.tcl >/dev/null 2>&1 \
+	  || { tail -20 $(@D)/eca_top.log; exit 1; }
+
+.PHONY: xcheck-eco2 scan-shift-eco2
+xcheck-eco2: $(ECO2_SRC)/patched
+	$(call xcheck_run,eca_top,$(ECO2_DIR)/sims/xcheck_top,$(ECO2_FILES),$(XCHECK_RUNS))
+
+scan-shift-eco2: $(SIM_CELLS) $(SPARE_SIMS)/eca_slice.v $(ECO2_DIR)/sims/eca_top.v
+	$(call scan_run,eca_top,$(ECO2_DIR)/sims/scan_top,$(SPARE_SIMS)/eca_slice.v $(ECO2_DIR)/sims/eca_top.v,[0-9]* chains.* all match)
