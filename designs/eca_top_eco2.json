@@ -66,7 +66,7 @@
       "+test=conflicts",
       "+test=limits",
       "+test=backpressure,done_credit",
-      "+test=ahb",
+      "+test=ahb,registers",
       "+test=reset_core",
       "+test=reset_ahb,ahb_alone",
       "+test=reset_both",
