@@ -321,6 +321,25 @@ eco2-masks-refuses: $(ECO1_GDS) $(SPARE_TOP_GDS) scripts/changed_masks.py | $(PL
 	$(call changed_masks,$(ECO1_GDS),$(SPARE_TOP_GDS),$(ECO2_MASKS),$(ECO2_CHECKS)/masks_refused.rpt); test $$? -eq 1
 	tail -1 $(ECO2_CHECKS)/masks_refused.rpt | grep '^FAIL masks outside the allowed list changed: .*; instances of cells drawing those masks changed in .*eca_top'
 
+# REGISTER TEST OF RELEASE 1.3
+# Release 1.2's RTL, which is release 1.1's patched copy, answers a write to
+# a read-only register with OKAY and reads ID as 0x45434131. Release 1.3's
+# bench must fail on it.
+REGISTERS_DIR := $(ECO2_DIR)/registers
+REGISTERS_BENCH = $(ECO2_SRC)/tb/cell_models.sv $(ECO2_SRC)/tb/eca_ref_pkg.sv $(ECO2_SRC)/tb/eca_tb.sv
+
+$(REGISTERS_DIR)/released/Veca_tb: $(ECO2_SRC)/patched $(ECO1_SRC)/patched
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module eca_tb -Mdir $(@D) $(ECO1_FILES) $(REGISTERS_BENCH) >$(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+.PHONY: bench-eco2-refuses
+bench-eco2-refuses: $(REGISTERS_DIR)/released/Veca_tb
+	$< +test=registers +seed=1 +period_ns=1.0 >$(REGISTERS_DIR)/released.log 2>&1
+	grep -m1 -E 'write of [0-9a-f]{8} to .+ answered OKAY \(.*\), expected ERROR' $(REGISTERS_DIR)/released.log
+	grep -m1 'ID reads 45434131, expected 45434132' $(REGISTERS_DIR)/released.log
+	grep -v '^- ' $(REGISTERS_DIR)/released.log | tail -n 1 | grep -x 'BENCH FAIL'
+
 # SPARE INVENTORY OF RELEASE 1.3
 # Spares that the ECO rewired are accepted and marked as used, and the slice
 # rows come from release 1.2's slice inventory.
@@ -374,11 +393,14 @@ CHECKS_1.1 := xcheck-eco1 scan-shift-eco1 flat-timing-eco1 check-noc-eco1 clock-
 CHECKS_1.2 := spare-reach spare-reach-refuses cell-counts scan-shift-spares flat-timing-spares check-noc-spares clock-tree-spares
 CHECKS_1.3 := xcheck-eco2 scan-shift-eco2 flat-timing-eco2 check-noc-eco2 clock-tree-eco2 eco2-masks eco2-masks-refuses \
   bench-eco2-refuses spare-reach-eco2 spare-margin
+# A top's levels check needs its slice's run on the same GDS, so each
+# release signs off the slice that it uses.
 CONFIGS_1.0 := eca_slice eca_top
-CONFIGS_1.1 := eca_top_eco1
+CONFIGS_1.1 := eca_slice eca_top_eco1
 CONFIGS_1.2 := eca_slice_spares eca_top_spares
-CONFIGS_1.3 := eca_top_eco2
+CONFIGS_1.3 := eca_slice_spares eca_top_eco2
 RELEASES := 1.0 1.1 1.2 1.3
+CONFIGS_ALL := eca_slice eca_top eca_top_eco1 eca_slice_spares eca_top_spares eca_top_eco2
 
 .PHONY: signoff layouts $(addprefix signoff-,$(RELEASES))
 layouts:
@@ -402,4 +424,4 @@ $(addprefix signoff-,$(RELEASES)): signoff-%: layouts
 	$(call signoff_release,$(CONFIGS_$*),$(CHECKS_$*))
 
 signoff: layouts
-	$(call signoff_release,$(foreach release,$(RELEASES),$(CONFIGS_$(release))),$(foreach release,$(RELEASES),$(CHECKS_$(release))))
+	$(call signoff_release,$(CONFIGS_ALL),$(foreach release,$(RELEASES),$(CHECKS_$(release))))
