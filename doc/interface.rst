@@ -473,6 +473,12 @@ A reset of the AHB domain alone:
   once the reset ends.
 * leaves the core, its counters and all traffic as they are.
 
+A transfer in progress when ``hresetn`` falls, or one that power-up leaves
+in the slave's registers, is dropped after three cycles of reset in the
+slave. ``ahb_hreadyout`` can therefore stay low for the first four ``hclk``
+edges with ``hresetn`` low (two with ``test_mode`` = 1) and is high from the
+fifth (the third) until the reset ends.
+
 An address phase that the AHB master completes while ``hresetn`` is high is
 always performed, including one in the first cycles after ``hresetn`` rises
 while the register block is still leaving reset. The slave records it and
