@@ -17,7 +17,17 @@ both layouts byte for byte and passed again, with the release bars applied
 (the run table, Runs, and the run record "Release run of 1.0"). Figures
 below come from those runs unless another source is named.
 
-Release 1.2 is the block to integrate. It is release 1.1 with a field of
+Release 1.3 is the block to integrate. It is release 1.2 with one register
+change made in metal: a write to a read-only register answers ERROR, and ID
+reads 0x45434132 (Njombe-ECA interface, section Registers). Nine spares of
+the top's cluster ``spare_c12`` make the change, and only the V1, M2, V2 and
+M3 masks of the top differ from release 1.2 (section Spare cells below). No
+cell, pin, port or clock cell changes, so everything below holds for it as
+for release 1.2, and the slice is release 1.2's. ``make handoff`` builds the
+top's views from the release 1.3 database, with the inventory that marks the
+used spares.
+
+Release 1.2 is release 1.1 with a field of
 spare cells at both levels (section Spare cells below), placed in decap and
 filler sites without moving a cell, so the outline, pins, NoC tracks, power
 hook-up, clocks, resets and scan chains below hold for it unchanged. Its
@@ -412,7 +422,51 @@ Using a spare
 * A metal-only change is signed off with ``[frozen]`` ``start`` = the release
   1.2 final DEF and ``keep`` = ``base_layers``, which holds every cell in its
   place, decaps and fillers too. Using a spare rewires V1 and M2 over it, so
-  those layers cannot also be held with ``layers``.
+  those layers cannot also be held with ``layers``. Sign-off counts a V1 via
+  as an M1 change as well, even where its landing lies inside the pin and
+  the M1 mask stays as it is, so M1 cannot be held either.
+
+Release 1.3 as an example
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the first change made with the spares (plan, section Release
+1.3 register change). Its stage (``eco/eco2/``) takes a table of pin moves,
+removes the tie vias of the spare inputs that it uses, cuts the tie wires
+back on M2, and routes only the changed nets, on M2 and M3, with every other
+wire of the layout held where it is. A net that only gains a pin keeps its
+wires and gets a branch from the new pin to the nearest point of its old
+wire.
+
+=====================  =============================================================
+Item                   Release 1.3
+=====================  =============================================================
+Spares used            ``spare_c12``: ``nor_0``, ``nor_1``, ``nand_0``, ``inv_0``,
+                       ``oai21_0``, ``invx4_0``, ``oai22_0`` (error flag),
+                       ``xnor_0``, ``mux_0`` (ID bits 1:0)
+Tie vias removed       19, from the six tie nets of ``spare_c12``
+Nets changed           26: 9 new, 3 drawn again, 8 with a branch, 6 tie nets
+Masks changed          V1, M2, V2, M3 (``make eco2-masks``)
+Masks unchanged        every base layer, M1, V3 to M9
+=====================  =============================================================
+
+The marked inventory (``eca_top_spares.csv`` of the hand-off, columns
+``state`` and ``use``) lists the used spares and their nets. Cluster
+``spare_c12`` no longer counts as whole, and every register still lies
+within 30 um of a whole cluster (worst 28.8 um, ``make spare-reach-eco2``).
+A second change near ``u_ahb_slave`` would use ``spare_c10``,
+``spare_c11`` or ``spare_c13``.
+
+Margin for a spare
+~~~~~~~~~~~~~~~~~~
+
+A spare adds its reach delay to every path through it: about 74 ps at 30 um
+in the top and 81 ps in the slice, 54 and 60 ps at 20 um. Every register of
+the slice and every ``hclk`` register of the top has that much setup slack at
+SS. In the top, 53 of the 5,708 ``clk`` registers (0.9%) do not at 30 um,
+and 24 at 20 um. They are in ``u_core_regs``'s counters, ``u_tracker``'s
+``entries_in_use`` and ``held`` bits and the issue queues' ``room`` flags,
+where a fix needs a base-layer change or a spare ahead of a path with more
+slack (``make spare-margin``, plan section Margin for a spare).
 
 Hand-off views
 --------------
