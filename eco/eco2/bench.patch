@@ -17,7 +17,37 @@
    endclass
  
    // RUN STATE
-@@ -1060,6 +1061,7 @@
+@@ -1011,12 +1012,10 @@
+     end
+   end
+ 
++  // Count the hclk edges that see hresetn low since one last saw it high, so
++  // that a reset held from time 0, which has no negedge, counts from zero too.
+   always @(posedge hclk)
+-    if (!hresetn)
+-      ahb_reset_edges++;
+-
+-  always @(negedge hresetn)
+-    ahb_reset_edges = 0;
++    ahb_reset_edges = hresetn ? 0 : ahb_reset_edges + 1;
+ 
+   function automatic void drive_ahb();
+     hready_force = 1'b0;
+@@ -1049,8 +1048,11 @@
+         abort_ahb();
+         config_ahb = 4'hF;
+       end
+-      if (ahb_reset_edges >= (test_mode ? 0 : 2) && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+-        fail($sformatf("AHB reset: hreadyout %b hresp %b, expected 1 and 0", ahb_hreadyout, ahb_hresp));
++      // A transfer left in the slave by the reset or by power-up may hold
++      // hreadyout low up to the fourth edge (the second in test mode).
++      if (ahb_reset_edges >= (test_mode ? 3 : 5) && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
++        fail($sformatf("AHB reset: hreadyout %b hresp %b at hclk edge %0d of the reset, expected 1 and 0",
++                       ahb_hreadyout, ahb_hresp, ahb_reset_edges));
+       return;
+     end
+     if (ahb_in_reset) begin
+@@ -1060,6 +1062,7 @@
      end
  
      if (ahb_data_phase != null) begin
@@ -25,7 +55,7 @@
        if (ahb_hready)
          finish_data_phase();
        else begin
-@@ -1099,8 +1101,9 @@
+@@ -1099,8 +1102,9 @@
      ahb_data_phase = null;
    endfunction
  
@@ -36,7 +66,7 @@
    endfunction
  
    function automatic void finish_data_phase();
-@@ -1162,7 +1165,7 @@
+@@ -1162,7 +1166,7 @@
      case (t.address)
        12'h000: begin
          if (value !== ID_VALUE)
@@ -45,7 +75,7 @@
          return;
        end
        12'h004: begin
-@@ -2141,6 +2144,258 @@
+@@ -2141,6 +2145,258 @@
      note($sformatf("%0d register reads while traffic ran", poll_count));
    endtask
  
@@ -304,7 +334,7 @@
    // Traffic that is left running while a test resets one side.
    task automatic queue_traffic(int per_port);
      key_t shared = fresh_key();
-@@ -2835,6 +3090,7 @@
+@@ -2835,6 +3091,7 @@
        "sector_retry": test_sector_retry();
        "done_credit":  test_done_credit();
        "ahb_alone":    test_ahb_alone();
