@@ -97,7 +97,7 @@ $(ECO2_PNR)/13_eco_slacks.rpt: $(ECO2_PNR)/15_final.odb flow/rcx.tcl flow/spares
 	paste -d' ' $(@D)/start_slacks.txt <(cut -d' ' -f2- $(@D)/15_final_slacks.txt) \
 	  | sed '1s/.*/scene setup_before_ps hold_before_ps setup_after_ps hold_after_ps/' >$@
 	$(PYTHON_EXE) scripts/rerouted_nets.py --start $(@D)/start.def --final $(@D)/15_final.def \
-	  --changed <(cat $(@D)/13_routed_nets.txt; grep '^tie_net ' $(@D)/13_rewire.rpt | cut -d' ' -f2 | sed 's/^/rerouted /') \
+	  --changed <(cat $(@D)/13_routed_nets.txt; grep -E '^(branch|tie_net) ' $(@D)/13_rewire.rpt | cut -d' ' -f2 | sed 's/^/rerouted /') \
 	  >$(@D)/13_eco_rerouted.rpt
 	cat $@
 	grep -E '^(rerouted|new with routing|touched in all|connections changed)' $(@D)/13_eco_rerouted.rpt
