@@ -226,7 +226,7 @@ spare_margin = MARGIN_LEVEL=$(1) MARGIN_LAYOUT_DIR=$(SPARES_DIR)/pnr/$(1) MARGIN
   || { tail -5 $(SPARE_MARGIN_DIR)/$(1).log; exit 1; }
 
 .PHONY: spare-margin
-spare-margin: scripts/spare_margin.tcl scripts/spare_margin_summary.tcl flow/platform.tcl | $(PLATFORM_DIR)/config.mk
+spare-margin: spare-reach-delay scripts/spare_margin.tcl scripts/spare_margin_summary.tcl flow/platform.tcl | $(PLATFORM_DIR)/config.mk
 	rm -rf $(SPARE_MARGIN_DIR)
 	mkdir -p $(SPARE_MARGIN_DIR)
 	$(call spare_margin,eca_slice)
