@@ -390,9 +390,10 @@ SIGNOFF_FLAGS ?=                  # --record renews runs/signoff.csv, or --relea
 CHECKS_1.0 := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-shift-slice scan-shift-top \
   flat-timing flat-timing-refuses check-noc check-noc-refuses clock-trees clock-trees-refuses
 CHECKS_1.1 := xcheck-eco1 scan-shift-eco1 flat-timing-eco1 check-noc-eco1 clock-tree-eco1 saturation-eco1 saturation-eco1-refuses
-CHECKS_1.2 := spare-reach spare-reach-refuses cell-counts scan-shift-spares flat-timing-spares check-noc-spares clock-tree-spares
+CHECKS_1.2 := spare-reach spare-reach-refuses cell-counts scan-shift-spares flat-timing-spares check-noc-spares clock-tree-spares \
+  spare-margin
 CHECKS_1.3 := xcheck-eco2 scan-shift-eco2 flat-timing-eco2 check-noc-eco2 clock-tree-eco2 eco2-masks eco2-masks-refuses \
-  bench-eco2-refuses spare-reach-eco2 spare-margin
+  bench-eco2-refuses spare-reach-eco2
 # A top's levels check needs its slice's run on the same GDS, so each
 # release signs off the slice that it uses.
 CONFIGS_1.0 := eca_slice eca_top
