@@ -332,6 +332,105 @@ extraction.
      - 0 router violations
      - 18,920 synthesized, 29,739 placed, 572 spares
      - 75.8% of the core, slices included
+   * - eco2-equiv-1
+     - a5bf2e0 (working tree)
+     - ``eca_top_eco2``
+     - first metal-only routes, ``--only frozen,equiv``: equiv ERROR, 4 of 6,308 registers undecided (``u_tracker.entries_in_use``) against the patched RTL's plain synthesis; frozen failed M1 on the V1 vias
+     - +25.6 (OpenRCX)
+     - 0
+     - +10.0 (OpenRCX)
+     - none
+     - 0 router violations
+     - 29,739 placed, 0 added
+     - 75.8% of the core, slices included
+   * - eco2-a
+     - a5bf2e0 (working tree)
+     - ``eca_top_eco2``
+     - every touched net drawn again on M2 to M4 with all other wires held: 26 nets, new wire on M4 (79 um)
+     - +25.6 (OpenRCX)
+     - 0
+     - +10.0 (OpenRCX)
+     - none
+     - 0 router violations
+     - 29,739 placed, 0 added
+     - 75.8% of the core, slices included
+   * - eco2-b
+     - a5bf2e0 (working tree)
+     - ``eca_top_eco2``
+     - as eco2-a on M2 and M3 only: the M4 wires of two redrawn nets disappear, so V3 and M4 still change
+     - +25.6 (OpenRCX)
+     - 0
+     - +10.0 (OpenRCX)
+     - none
+     - 0 router violations
+     - 29,739 placed, 0 added
+     - 75.8% of the core, slices included
+   * - eco2-c
+     - a5bf2e0 (working tree)
+     - ``eca_top_eco2``
+     - branches to kept wires: an anchor on the old wire's via
+     - 
+     - 
+     - 
+     - none
+     - 1 (cut short on V2)
+     - 29,739 placed, 0 added
+     - 75.8% of the core, slices included
+   * - eco2-d
+     - a5bf2e0 (working tree)
+     - ``eca_top_eco2``
+     - branches with anchors clear of vias, old wires left out of the scratch session
+     - 
+     - 
+     - 
+     - none
+     - 1 (short on M3 between two branched nets)
+     - 29,739 placed, 0 added
+     - 75.8% of the core, slices included
+   * - eco2-e
+     - 7b8faf9
+     - ``eca_top_eco2``
+     - branches with each old wire held as fixed shapes of its branch: masks V1, M2, V2, M3 only
+     - +25.6 (OpenRCX)
+     - 0
+     - +10.0 (OpenRCX)
+     - none
+     - 0 router violations
+     - 29,739 placed, 0 added
+     - 75.8% of the core, slices included
+   * - eco2-signoff-1
+     - 7b8faf9 (working tree)
+     - ``eca_top_eco2``
+     - whole sign-off: 27 passed; gatesim failed (bench's AHB reset bound, synthesized netlist from seed 3), design (bench copy rebuilt during the run), levels (slice GDS rewritten since its run), record (no row yet)
+     - +26.1
+     - 0
+     - +9.9
+     - none
+     - 0 router violations
+     - 19,222 synthesized, 29,739 placed, 0 added
+     - 75.8% of the core, slices included
+   * - release-1.3
+     - 0ed7ed2
+     - ``eca_slice_spares``
+     - clean clone, ``make signoff-1.3`` with record: the release 1.2 slice again, SIGNOFF PASS, record unchanged
+     - +90.6
+     - 0
+     - +9.3
+     - none
+     - 0 router violations
+     - 21,013 synthesized, 26,315 placed, 506 spares
+     - 71.7% of the core, macros included
+   * - release-1.3
+     - 0ed7ed2
+     - ``eca_top_eco2``
+     - clean clone, release 1.3 top: SIGNOFF PASS (30 checks), record added, release run PASS (31 checks), layout as eco2-e
+     - +26.1
+     - 0
+     - +9.9
+     - none
+     - 0 router violations
+     - 19,222 synthesized, 29,739 placed, 0 added, 9 spares used
+     - 75.8% of the core, slices included
 
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
@@ -422,3 +521,9 @@ The runs spares-a to spares-f and spares-signoff-1 of release 1.2's spare
 fields are recorded in "Release 1.2: spare fields on both levels", and the
 clean-clone run release-1.2 in "Release run of 1.2". The spare rows' OpenRCX
 figures are the stage's own timing on sign-off's kind of extraction.
+
+The runs eco2-equiv-1 to eco2-e and eco2-signoff-1 of release 1.3 are
+recorded in "Release 1.3: register change in metal on release 1.2's top",
+and the clean-clone run release-1.3 in "Release run of 1.3".
+Their OpenRCX figures are the stage's own timing on sign-off's kind of
+extraction.

@@ -59,6 +59,21 @@ eca_top_eco1,setup_slack_ns,0.026105
 eca_top_eco1,synth_cells,18920
 eca_top_eco1,timed_endpoints,34226
 eca_top_eco1,wire_length_um,532937
+eca_top_eco2,bench_chunk_cycles,261
+eca_top_eco2,bench_sector_latency,8
+eca_top_eco2,cell_area_um2,4628.49
+eca_top_eco2,core_area_um2,81939.5
+eca_top_eco2,die_area_um2,83193.7
+eca_top_eco2,excepted_endpoints,2200
+eca_top_eco2,exceptions,10
+eca_top_eco2,hold_slack_ns,0.009946
+eca_top_eco2,max_delays_ns,13.5
+eca_top_eco2,period_ns,1
+eca_top_eco2,power_mw,312.458
+eca_top_eco2,setup_slack_ns,0.026105
+eca_top_eco2,synth_cells,19222
+eca_top_eco2,timed_endpoints,34226
+eca_top_eco2,wire_length_um,533226
 eca_top_spares,bench_chunk_cycles,261
 eca_top_spares,bench_sector_latency,8
 eca_top_spares,cell_area_um2,4628.49

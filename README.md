@@ -12,15 +12,17 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 
 <img src="runs/eca_top_routed.png" width="400" alt="Routed top up to M6, supply mesh hidden: west column, 2x2 slice array, crossing buffers in the channels, port strips">
 
-Release 1.2 is signed off: on a clean clone of 03e80c4, `make signoff`
-rebuilt releases 1.0 and 1.1 unchanged, placed the spare fields of release
-1.2 on both levels (no cell of release 1.1 moved, no released wire touched),
-gave SIGNOFF PASS on all five configurations and passed all 28 project
-checks; the sign-off command then passed again on both release 1.2 levels
-with the release bars applied, and both levels' hand-off views were built
-and read back (run release-1.2, record "Release run of 1.2"). The figures
-rest on the SRAM's typical-only timing view and on the kit's decks as far as
-they go (see Open points).
+Release 1.3 is signed off: on a clean clone of 0ed7ed2, `make signoff-1.3`
+rebuilt releases 1.0 to 1.2 byte for byte, made the register change of
+release 1.3 in metal on release 1.2's top (no cell added, removed, moved or
+resized; only the V1, M2, V2 and M3 masks changed), and gave SIGNOFF PASS on
+the release 1.2 slice and the release 1.3 top, with nine of the release's
+ten project checks passing (the tenth belongs to release 1.2 and could not
+run there, run record "Release run of 1.3"); the sign-off command then
+passed on the release 1.3 top with the release bars applied, and both levels' hand-off views were built and read back (run release-1.3). Release 1.2 was signed off in full,
+all five configurations and 28 project checks, in run release-1.2 on the
+same DEFs. The figures rest on the SRAM's typical-only timing view and on
+the kit's decks as far as they go (see Open points).
 
 ## Targets and results
 
@@ -55,6 +57,58 @@ the specification's estimate: the slice is 4% under it, and the top is over
 because of the 1,820 crossing buffers and 2,583 port buffers that the
 floorplan asks for, and 26% more logic of its own than the estimate.
 Nothing was added to reach a size.
+
+## Release 1.3
+
+Release 1.3 makes a write to a read-only register (ID, STATUS, DEFER_HWM and
+the 16 counters) answer the two-cycle ERROR and change nothing, and makes ID
+read 0x45434132 (interface, section Registers). It is a metal-only ECO on
+release 1.2's final top with nine spares of its cluster `spare_c12`: only
+wires and vias of V1, M2, V2 and M3 change, no cell is added, removed,
+moved or resized, and the slice is release 1.2's. The RTL and bench changes
+are patches in `eco/eco2/` on a copy of release 1.1's patched sources, and
+the patched RTL is synthesized like release 1.0's top as the reference for
+equivalence. The stage (`eco/eco2/`) moves 31 pins by a table, removes 19
+tie vias, and routes only the changed nets, on M2 and M3 with every other
+wire held; nets that only gain a pin keep their wires and get a branch. Its
+sign-off configuration (`signoff/eca_top_eco2.toml`) holds base layers and
+every layer from V3 up, with zero-cell goals and a 26-net limit. The plan's
+section Release 1.3 register change, the integration notes' worked example
+and the run record "Release 1.3: register change in metal on release 1.2's
+top" give the detail.
+
+| Figure | Release 1.2 top | Release 1.3 top | Run |
+|---|---|---|---|
+| Setup, all modes at SS | +26.1 ps | +26.1 ps | release-1.3 |
+| Hold, all modes at FF | +9.9 ps | +9.9 ps | release-1.3 |
+| Flat timing with the release 1.2 slice | +26.1 / +9.3 ps | +26.1 / +9.3 ps | release-1.3, `make flat-timing-eco2` |
+| Cells added, removed, resized, moved (goals 0) | | 0, 0, 0, 0 | release-1.3 |
+| Nets rerouted (goal 26) | 156 (tie nets) | 26 | release-1.3 |
+| Masks changed against release 1.2 | | V1, M2, V2, M3 | release-1.3, `make eco2-masks` |
+| Spares used, reach of the rest (30 um) | | 9 of `spare_c12`; worst 28.8 um | release-1.3, `make spare-reach-eco2` |
+| Error flag and read bits, setup at SS | 2,262.5 / 1,918.6 / 1,833.6 ps | 2,162.0 / 1,841.5 / 1,775.2 ps | stage report |
+| Placed cells, SLVT share | 29,739, 4.7% | 29,739, 4.7% | `make cell-counts` |
+| Power (workload) | 312.46 mW | 312.46 mW | release-1.3 |
+| Hand-off read-back | equals sign-off | equals sign-off | release-1.3 |
+
+- The first plain synthesis of the patched RTL built the tracker's in-use
+  count in another adder order than release 1.0 and left four registers
+  undecided in equivalence. Synthesis now writes its operator choices, and
+  the reference is built like release 1.0's top.
+- Gate simulation from a random start showed the bench's AHB reset check to
+  be stricter than the design (hreadyout high from the second edge of a
+  reset, where a transfer in progress is dropped only after the fourth). The
+  specification now states the bound, and the release 1.3 bench holds the
+  slave to it. The benches of releases 1.0 to 1.2 are as released.
+- Every register still lies within 30 um of a whole cluster, but 296
+  registers around `u_ahb_slave` moved to a farther cluster (worst 28.8 um).
+- Of the top's 5,708 `clk` registers, 53 have less setup slack than one
+  spare connection costs at 30 um (24 at 20 um); every slice register and
+  every `hclk` register has more (`make spare-margin`).
+- Run release-1.3 (clean clone of 0ed7ed2): `make signoff-1.3` took 80 min
+  on 8 threads. The chain over all four releases (about 170 min) is now split
+  by release, `make signoff` still runs them all, and it was not run whole
+  in this release. `signoff run --release` passed on `eca_top_eco2` (31 checks), and `make handoff handoff-check` passed with both levels read back equal to sign-off.
 
 ## Release 1.2
 
@@ -158,8 +212,9 @@ frozen since 7c307ef.
 
 To rebuild and hand off from a clean checkout:
 
-    make signoff          # releases 1.0 to 1.2 to GDS, sign-off and the project's checks
-    make handoff          # release 1.2 views into build/handoff/LEVEL/, with MANIFEST.csv
+    make signoff          # releases 1.0 to 1.3 to GDS, sign-off and the project's checks
+    make signoff-1.3      # the same build, then the sign-off and checks of one release
+    make handoff          # release 1.3 views into build/handoff/LEVEL/, with MANIFEST.csv
     make handoff-check    # both levels' views read back against sign-off
 
 ## Open points
@@ -193,6 +248,16 @@ To rebuild and hand off from a clean checkout:
   row M-3) and is covered by the bench only.
 - The top's hand-off Liberty leaves out the clock-crossing exceptions, so
   those paths look like single-cycle paths at chip level.
+- GDS files carry their write time, so a rebuilt GDS differs from the one
+  that its level's sign-off run judged even where the DEF is byte-identical,
+  and the top's levels check then needs the slice's run again.
+- Sign-off's `[frozen]` counts a V1 via as an M1 change, so release 1.3
+  cannot hold M1 there; the changed-mask report shows the merged M1
+  geometry unchanged.
+- The sign-off mutant draws of release 1.3 put no mutant into the new
+  read-only decode. The new lines are covered, every read-only word is
+  written, and the bench fails on release 1.2's RTL, which lacks the term
+  (`make bench-eco2-refuses`), but no mutant of the decode itself was run.
 
 ## Layout
 
