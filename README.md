@@ -149,9 +149,9 @@ on both levels" gives the trials and figures.
   to 1.2 took 134 min 25 s on 8 threads, so it stays one target; `signoff
   run --release` passed on `eca_slice_spares` (30 checks) and
   `eca_top_spares` (31); `make handoff handoff-check` passed with both
-  levels read back equal to sign-off. No metal-only change has been made
-  with the spares yet, and the top's two far port buses are the field's
-  weak point (plan, section Spare field).
+  levels read back equal to sign-off. Release 1.3 is the first metal-only
+  change made with the spares, and the top's two far port buses are the
+  field's weak point (plan, section Spare field).
 
 ## Release 1.1
 
