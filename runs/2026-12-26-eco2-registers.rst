@@ -143,6 +143,18 @@ Before and after
      - 0
      - 0
      - ``15_final.log``
+   * - Sign-off setup (SS) and hold (FF)
+     - +26.105 / +9.946 ps
+     - +26.105 / +9.946 ps
+     - release-1.2, release-1.3
+   * - Power (workload, TT), leakage
+     - 312.458 mW, 0.28935 mW
+     - 312.458 mW, 0.28935 mW
+     - release-1.2, release-1.3
+   * - Placed cells, SLVT share
+     - 29,739, 4.7%
+     - 29,739, 4.7%
+     - ``make cell-counts`` on the release-1.3 clone
 
 Not run
 -------
