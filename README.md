@@ -268,8 +268,9 @@ To rebuild and hand off from a clean checkout:
 - `constraints/` holds the SDC of each level, by mode (`SIGNOFF_MODE`).
 - `flow/` holds the floorplan, power, scan, placement, routing, ECO and
   hand-off stages.
-- `eco/` holds the functional ECOs on released layouts: the RTL and bench
-  patches and the script of each (`eco/eco1/` for release 1.1).
+- `eco/` holds the ECOs on released layouts: the RTL and bench patches and
+  the scripts of each (`eco/eco1/` for release 1.1, `eco/eco2/` for the
+  metal-only change of release 1.3 with its connection table).
 - `signoff/` holds the sign-off configuration, the locked limits and the
   open items. `designs/` holds each level's design description.
 - `doc/` holds the plan, the interface specification, the integration notes
