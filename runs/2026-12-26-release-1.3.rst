@@ -102,10 +102,25 @@ The manifests name commit a4f93c3 (dirty with the renewed
 is the reach table as a prerequisite of ``spare-margin``, while the hand-off
 ran.
 
+After the release run, the sign-off command ran once more on the
+configurations of releases 1.0 to 1.2 in the same clone, one after the
+other, without ``--record``, so each record check compares against the
+committed rows::
+
+    SIGNOFF PASS eca_top_spares: 31 passed; not applicable: antenna, rebuilt, faults      29 min 38 s
+    SIGNOFF PASS eca_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   15 min 55 s
+    SIGNOFF PASS eca_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults     21 min 11 s
+    eca_top_eco1: started after eca_top, not finished when this record was written
+
+With ``eca_slice_spares`` in the release run, every configuration of
+releases 1.0 to 1.2 but ``eca_top_eco1`` was signed off again on the rebuilt
+layouts, and every record row matched.
+
 What was not run
 ----------------
 
-* ``make signoff`` over all four releases, and the sign-off command on the
-  configurations of releases 1.0 to 1.2 other than the release 1.2 slice.
+* ``make signoff`` as one target over all four releases, and the project
+  checks of releases 1.0 to 1.2 on this clone (their layouts are byte for
+  byte those of run release-1.2, where all 28 passed).
 * The two uncovered branches are release 1.1's saturating arms, reached only
   by the project check on the RTL, as before.
