@@ -110,11 +110,11 @@ committed rows::
     SIGNOFF PASS eca_top_spares: 31 passed; not applicable: antenna, rebuilt, faults      29 min 38 s
     SIGNOFF PASS eca_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   15 min 55 s
     SIGNOFF PASS eca_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults     21 min 11 s
-    eca_top_eco1: started after eca_top, not finished when this record was written
+    SIGNOFF PASS eca_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults      30 min 43 s
 
 With ``eca_slice_spares`` in the release run, every configuration of
-releases 1.0 to 1.2 but ``eca_top_eco1`` was signed off again on the rebuilt
-layouts, and every record row matched.
+releases 1.0 to 1.2 was signed off again on the rebuilt layouts, and every
+record row matched.
 
 What was not run
 ----------------

@@ -19,9 +19,9 @@ resized; only the V1, M2, V2 and M3 masks changed), and gave SIGNOFF PASS on
 the release 1.2 slice and the release 1.3 top, with nine of the release's
 ten project checks passing (the tenth belongs to release 1.2 and could not
 run there, run record "Release run of 1.3"); the sign-off command then
-passed on the release 1.3 top with the release bars applied, and both levels' hand-off views were built and read back (run release-1.3). After it, `eca_top_spares`, `eca_slice` and
-`eca_top` gave SIGNOFF PASS again on the same clone with their record rows
-unchanged; release 1.2 was signed off in full, all five configurations and
+passed on the release 1.3 top with the release bars applied, and both levels' hand-off views were built and read back (run release-1.3). After it, `eca_top_spares`, `eca_slice`,
+`eca_top` and `eca_top_eco1` gave SIGNOFF PASS again on the same clone with
+their record rows unchanged; release 1.2 was signed off in full, all five configurations and
 28 project checks, in run release-1.2 on the same DEFs. The figures rest on the SRAM's typical-only timing view and on
 the kit's decks as far as they go (see Open points).
 
