@@ -15,7 +15,7 @@ SPARE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef a
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 
 spare_slice_env = $(call pnr_env,eca_slice,$(SLICE_NETLIST),$(SLICE_SDC)) RESULTS_DIR=$(SPARE_SLICE)
-spare_top_env = $(call pnr_env,eca_top,$(ECO1_NETLIST),$(TOP_SDC)) RESULTS_DIR=$(SPARE_TOP) \
+spare_top_env = $(call pnr_env,eca_top,$(SPARE_TOP_NETLIST),$(TOP_SDC)) RESULTS_DIR=$(SPARE_TOP) \
   BLOCK_LEFS=$(SPARE_SLICE_LEF) BLOCK_SLOW_LIBS=$(SPARE_SLICE)/views/eca_slice_SS.lib \
   BLOCK_FAST_LIBS=$(SPARE_SLICE)/views/eca_slice_FF.lib LAYOUT_SETTINGS='$(TOP_LAYOUT_SETTINGS)'
 
@@ -27,16 +27,19 @@ define spare_stage
 endef
 
 # START
-# The released final databases, their parasitics and DEF.
+# The released final databases, their parasitics and DEF. A grade starts
+# from its own top.
+SPARE_TOP_START ?= $(ECO1_PNR)/15_final
+SPARE_TOP_NETLIST ?= $(ECO1_NETLIST)
 $(SPARE_SLICE)/start.odb: $(SLICE_DIR)/15_final.odb
 	@mkdir -p $(@D)
 	cp $(SLICE_DIR)/15_final.odb $@
 	cp $(SLICE_DIR)/15_final.def $(@D)/start.def
 
-$(SPARE_TOP)/start.odb: $(ECO1_PNR)/15_final.odb
+$(SPARE_TOP)/start.odb: $(SPARE_TOP_START).odb
 	@mkdir -p $(@D)
-	cp $(ECO1_PNR)/15_final.odb $@
-	cp $(ECO1_PNR)/15_final.def $(@D)/start.def
+	cp $(SPARE_TOP_START).odb $@
+	cp $(SPARE_TOP_START).def $(@D)/start.def
 
 # SPARE STAGE, FILL AND FINAL OF THE SLICE
 $(SPARE_SLICE)/13_eco.odb: $(SPARE_SLICE)/start.odb $(SPARE_SCRIPTS) flow/spares/eca_slice.tcl flow/eca_slice/settings.tcl

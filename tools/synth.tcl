@@ -38,7 +38,9 @@ read_rtl {*}$read_options {*}$rtl_files
 
 # CONSTRAINTS
 set SIGNOFF_MODE func
-read_sdc -read_dir /opt/signoff constraints/$top.sdc
+set sdc_file constraints/$top.sdc
+if {[info exists ::env(SYNTH_SDC)]} { set sdc_file $::env(SYNTH_SDC) }
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # A reset synchronizer's output stays a net of its own, so that no logic
 # beyond the test-mode bypass reads the raw reset.
