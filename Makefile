@@ -15,6 +15,7 @@ include flow/checks.mk
 include tools/eco.mk
 include tools/spares.mk
 include tools/eco2.mk
+include tools/grade.mk
 
 # Release 1.3 hands off the top with the register change in metal and the
 # slice of release 1.2.
@@ -226,7 +227,7 @@ spare_margin = MARGIN_LEVEL=$(1) MARGIN_LAYOUT_DIR=$(SPARES_DIR)/pnr/$(1) MARGIN
   || { tail -5 $(SPARE_MARGIN_DIR)/$(1).log; exit 1; }
 
 .PHONY: spare-margin
-spare-margin: spare-reach-delay scripts/spare_margin.tcl scripts/spare_margin_summary.tcl flow/platform.tcl | $(PLATFORM_DIR)/config.mk
+spare-margin: spare-reach-delay scripts/spare_margin.tcl scripts/sta_libraries.tcl scripts/spare_margin_summary.tcl flow/platform.tcl | $(PLATFORM_DIR)/config.mk
 	rm -rf $(SPARE_MARGIN_DIR)
 	mkdir -p $(SPARE_MARGIN_DIR)
 	$(call spare_margin,eca_slice)

@@ -4,6 +4,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 
 source $flow_dir/$design/settings.tcl
 
+# A speed grade changes some settings of the level.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $flow_dir/$design/settings_$::env(FLOW_GRADE).tcl
+}
+
 # PLATFORM VIEWS
 source $flow_dir/platform.tcl
 set platform $platform_dir

@@ -1,11 +1,11 @@
 source [file join [file dirname [info script]] .. flow platform.tcl]
+source [file join [file dirname [info script]] sta_libraries.tcl]
 suppress_msg 1212 198
 
 set level $::env(MARGIN_LEVEL)
 set layout_dir $::env(MARGIN_LAYOUT_DIR)
 set signoff_dir $::env(MARGIN_SIGNOFF_DIR)
 set out_dir $::env(MARGIN_DIR)
-file mkdir $out_dir/liberty
 set netlist $layout_dir/15_final.v
 set spef $signoff_dir/parasitics/SS.spef
 set signoff_report $signoff_dir/report.json
@@ -41,26 +41,11 @@ foreach driver {INVx2 INVx1} {
 puts "Costs at $level: [dict get $costs INVx2 30] ps (30 um), [dict get $costs INVx2 20] ps (20 um), worst row [dict get $costs INVx1 30] ps (30 um)"
 
 # LIBRARIES
-# OpenSTA passes no clock edge through a clock gate whose arc has a
-# condition and whose enable is held at 1, so the conditions are dropped
-# from a copy of each SEQ library, as flat timing and sign-off do.
 set libraries [concat [corner_libs SS] $macro_libs]
 if {[info exists ::env(SLICE_SLOW_LIB)]} {
   lappend libraries $::env(SLICE_SLOW_LIB)
 }
-foreach lib $libraries {
-  if {[string match *_SEQ_* [file tail $lib]]} {
-    set copy $out_dir/liberty/[file tail $lib]
-    set channel [open $lib]
-    set text [read $channel]
-    close $channel
-    set channel [open $copy w]
-    puts -nonewline $channel [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {}]
-    close $channel
-    set lib $copy
-  }
-  read_liberty $lib
-}
+read_timing_libraries $libraries $out_dir/liberty
 
 # DESIGN
 read_verilog $netlist
@@ -69,14 +54,7 @@ read_spef $spef
 
 # Every loaded net must carry the extracted parasitics, or the SPEF is not
 # this netlist's.
-with_output_to_variable report { report_parasitic_annotation -report_unannotated }
-set unannotated 0
-foreach line [split $report \n] {
-  if {[regexp {^\s+(\S+)$} $line -> driver]} {
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $driver]] -filter "direction == input"]
-    incr unannotated [expr {[llength $loads] > 0}]
-  }
-}
+set unannotated [unannotated_loaded_nets]
 puts "Nets with loads and no parasitics: $unannotated"
 
 # CONSTRAINTS

@@ -41,6 +41,11 @@ set core_width  [expr {round($core_area / $core_height / $site_width) * $site_wi
 if {$core_height < $cluster_height + 4 * $row_height} {
   error "core height $core_height um leaves no rows above and below the SRAM clusters"
 }
+
+# A grade keeps the outline of the release that it replaces.
+if {[info exists fixed_core_size]} {
+  lassign $fixed_core_size core_width core_height
+}
 puts [format "Floorplan: cells %.0f um2, keep-outs %.0f um2, core %.2f x %.2f um" \
   $cell_area $keepout_area $core_width $core_height]
 

@@ -1,0 +1,2 @@
+# FLOORPLAN
+# The top follows from the slice's abstract and keeps its outline unchanged.
