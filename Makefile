@@ -427,3 +427,62 @@ $(addprefix signoff-,$(RELEASES)): signoff-%: layouts
 
 signoff: layouts
 	$(call signoff_release,$(CONFIGS_ALL),$(foreach release,$(RELEASES),$(CHECKS_$(release))))
+
+# CHECKS OF RELEASE 1.4
+# The grade must take the place of release 1.3 in the chip. Sign-off's
+# [frozen] items hold the outline and signal pins, and this check holds the
+# supply pins of both levels and the slice places in the top.
+GRADE_CHECKS := $(GRADE_DIR)/checks
+RELEASE_SLICE_DEF := $(SPARE_SLICE)/15_final.def
+RELEASE_TOP_DEF := $(ECO2_PNR)/15_final.def
+GRADE_SLICE_DEF := $(GRADE_SLICE)/15_final.def
+GRADE_TOP_DEF := $(GRADE_TOP)/15_final.def
+SLICE_INSTANCES := u_slice*
+
+# $(1) release DEF, $(2) grade DEF, $(3) options, $(4) report
+supply_places = $(PYTHON_EXE) scripts/check_supply_places.py --release $(1) --grade $(2) $(3) >$(4)
+
+.PHONY: supply-places-1100 supply-places-1100-refuses
+supply-places-1100: scripts/check_supply_places.py
+	@mkdir -p $(GRADE_CHECKS)
+	status=0; \
+	$(call supply_places,$(RELEASE_SLICE_DEF),$(GRADE_SLICE_DEF),,$(GRADE_CHECKS)/supply_places_slice.txt) || status=1; \
+	$(call supply_places,$(RELEASE_TOP_DEF),$(GRADE_TOP_DEF),--instances '$(SLICE_INSTANCES)',$(GRADE_CHECKS)/supply_places_top.txt) \
+	  || status=1; \
+	tail -n +1 $(GRADE_CHECKS)/supply_places_slice.txt $(GRADE_CHECKS)/supply_places_top.txt; exit $$status
+
+# A copy of the grade slice with one supply strap moved, and one of the grade
+# top with one slice moved, must each fail on that pin or instance alone.
+# Each copy is compared with the grade DEF it was made from, so that the edit
+# is its only difference whatever the comparison with the release finds. The
+# shifts are in DEF units.
+REFUSED_DIR := $(GRADE_CHECKS)/supply_places_refuses
+REFUSED_PIN := VDD
+REFUSED_SHAPE := 2
+REFUSED_SHIFT_Y := 2160
+REFUSED_SLICE := u_slice1
+REFUSED_SHIFT_X := 1080
+
+supply-places-1100-refuses: scripts/check_supply_places.py
+	rm -rf $(REFUSED_DIR)
+	mkdir -p $(REFUSED_DIR)
+	awk -v pin=$(REFUSED_PIN) -v shape=$(REFUSED_SHAPE) -v shift=$(REFUSED_SHIFT_Y) \
+	  '/^PINS /{inside = 1} /^END PINS/{inside = 0} inside && $$1 == "-" {current = $$2; count = 0} \
+	  inside && current == pin && $$2 == "LAYER" && ++count == shape {$$6 += shift; $$10 += shift} {print}' \
+	  $(GRADE_SLICE_DEF) >$(REFUSED_DIR)/strap_moved.def
+	diff $(GRADE_SLICE_DEF) $(REFUSED_DIR)/strap_moved.def >$(REFUSED_DIR)/strap_moved.diff; test $$? -eq 1
+	cat $(REFUSED_DIR)/strap_moved.diff; test $$(grep -c '^[<>]' $(REFUSED_DIR)/strap_moved.diff) -eq 2
+	$(call supply_places,$(GRADE_SLICE_DEF),$(REFUSED_DIR)/strap_moved.def,,$(REFUSED_DIR)/strap_moved.txt); test $$? -eq 1
+	grep -E '^  pin $(REFUSED_PIN) M[0-9]+: before \( .+ \) at \( .+, after \( .+ \) at \( .+' $(REFUSED_DIR)/strap_moved.txt
+	grep -E '^FAIL supply pins and slice places: 1 difference in' $(REFUSED_DIR)/strap_moved.txt
+	awk -v slice=$(REFUSED_SLICE) -v shift=$(REFUSED_SHIFT_X) \
+	  '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} \
+	  inside && $$1 == "-" && $$2 == slice && $$6 == "(" {$$7 += shift} {print}' \
+	  $(GRADE_TOP_DEF) >$(REFUSED_DIR)/slice_moved.def
+	diff $(GRADE_TOP_DEF) $(REFUSED_DIR)/slice_moved.def >$(REFUSED_DIR)/slice_moved.diff; test $$? -eq 1
+	cat $(REFUSED_DIR)/slice_moved.diff; test $$(grep -c '^[<>]' $(REFUSED_DIR)/slice_moved.diff) -eq 2
+	$(call supply_places,$(GRADE_TOP_DEF),$(REFUSED_DIR)/slice_moved.def,--instances '$(SLICE_INSTANCES)',$(REFUSED_DIR)/slice_moved.txt); \
+	  test $$? -eq 1
+	grep -E '^  instance $(REFUSED_SLICE): before \( [0-9]+ [0-9]+ \) [NSEWF]+, after \( [0-9]+ [0-9]+ \) [NSEWF]+$$' \
+	  $(REFUSED_DIR)/slice_moved.txt
+	grep -E '^FAIL supply pins and slice places: 1 difference in' $(REFUSED_DIR)/slice_moved.txt
