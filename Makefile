@@ -486,3 +486,37 @@ supply-places-1100-refuses: scripts/check_supply_places.py
 	grep -E '^  instance $(REFUSED_SLICE): before \( [0-9]+ [0-9]+ \) [NSEWF]+, after \( [0-9]+ [0-9]+ \) [NSEWF]+$$' \
 	  $(REFUSED_DIR)/slice_moved.txt
 	grep -E '^FAIL supply pins and slice places: 1 difference in' $(REFUSED_DIR)/slice_moved.txt
+
+# TIMING BY ENDPOINT CLASS
+# Endpoints of each level at the grade's period on sign-off's parasitics,
+# by class, with their worst slack and the count that fails: first of the
+# layouts of release 1.3 (release 1.2's slice and release 1.3's top), from
+# which the grade's plan starts, then of the grade's own.
+CLASS_SLACK_MAX_PS := 100
+BASELINE_CLASSES := $(GRADE_CHECKS)/classes_release_1.3
+GRADE_CLASSES := $(GRADE_CHECKS)/classes
+
+# $(1) folder, $(2) level, $(3) corner, $(4) netlist, $(5) sign-off run, $(6) further environment
+endpoint_classes = CLASS_LEVEL=$(2) CLASS_CORNER=$(3) CLASS_NETLIST=$(4) CLASS_DIR=$(1) \
+  CLASS_SPEF=$(SIGNOFF_OUT)/$(5)/parasitics/$(3).spef CLASS_SLACK_MAX_PS=$(CLASS_SLACK_MAX_PS) \
+  SDC_FILE=constraints/$(2)_$(GRADE).sdc $(6) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) \
+  -exit scripts/endpoint_classes.tcl >$(1)/$(2)_$(3).log 2>&1 || { grep -v NULL $(1)/$(2)_$(3).log | tail -5; exit 1; }
+
+# $(1) folder, $(2) slice netlist, $(3) slice run, $(4) top netlist, $(5) top run, $(6) slice view folder
+define class_tables
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(call endpoint_classes,$(1),eca_slice,SS,$(2),$(3),)
+	$(call endpoint_classes,$(1),eca_slice,FF,$(2),$(3),)
+	$(call endpoint_classes,$(1),eca_top,SS,$(4),$(5),SLICE_LIB=$(6)/eca_slice_SS.lib)
+	$(call endpoint_classes,$(1),eca_top,FF,$(4),$(5),SLICE_LIB=$(6)/eca_slice_FF.lib)
+	cat $(1)/*_classes.tsv
+	grep -h ' endpoints listed ' $(1)/*.log
+endef
+
+.PHONY: grade-baseline grade-classes
+grade-baseline: scripts/endpoint_classes.tcl scripts/sta_libraries.tcl constraints/eca_slice_$(GRADE).sdc constraints/eca_top_$(GRADE).sdc
+	$(call class_tables,$(BASELINE_CLASSES),$(SPARE_SLICE)/15_final.v,eca_slice_spares,$(ECO2_PNR)/15_final.v,eca_top_eco2,$(SPARE_SLICE)/views)
+
+grade-classes: scripts/endpoint_classes.tcl scripts/sta_libraries.tcl constraints/eca_slice_$(GRADE).sdc constraints/eca_top_$(GRADE).sdc
+	$(call class_tables,$(GRADE_CLASSES),$(GRADE_SLICE)/15_final.v,eca_slice_$(GRADE),$(GRADE_TOP)/15_final.v,eca_top_$(GRADE),$(GRADE_SLICE)/views)

@@ -65,8 +65,13 @@ proc unit_of {pin} {
   return (top)
 }
 
+# Endpoints up to CLASS_SLACK_MAX_PS are listed, so that a class that passes
+# still shows its worst slack, and only negative slack counts as failing.
+# The libraries set the time unit to ps.
+set slack_max_ps 0
+if {[info exists ::env(CLASS_SLACK_MAX_PS)]} { set slack_max_ps $::env(CLASS_SLACK_MAX_PS) }
 set ends [find_timing_paths -path_delay $check -group_path_count 10000000 -endpoint_path_count 1 \
-  -unique_paths_to_endpoint -slack_max 0]
+  -unique_paths_to_endpoint -slack_max $slack_max_ps]
 set rows {}
 set channel [open $out_dir/${level}_${corner}_endpoints.tsv w]
 foreach end $ends {
@@ -93,23 +98,24 @@ foreach end $ends {
     set class "register to register, [unit_of $to]"
   }
   puts $channel [join [list $class [format %.1f $slack] [get_full_name $from] [get_full_name $to]] \t]
-  if {![dict exists $rows $class]} { dict set rows $class {0 {}} }
-  lassign [dict get $rows $class] count worst
-  incr count
+  if {![dict exists $rows $class]} { dict set rows $class {0 0 {}} }
+  lassign [dict get $rows $class] listed failing worst
+  incr listed
+  incr failing [expr {$slack < 0}]
   if {$worst eq "" || $slack < $worst} { set worst $slack }
-  dict set rows $class [list $count $worst]
+  dict set rows $class [list $listed $failing $worst]
 }
 close $channel
 
 set channel [open $out_dir/${level}_${corner}_classes.tsv w]
-set ordered [lsort -real -index 1 [lmap {class figures} $rows { list $class [lindex $figures 1] }]]
+set ordered [lsort -real -index 1 [lmap {class figures} $rows { list $class [lindex $figures 2] }]]
 foreach row $ordered {
   set class [lindex $row 0]
-  lassign [dict get $rows $class] count worst
-  puts $channel [join [list $level $corner $class $count [format %.1f $worst]] \t]
-  puts [format "%-10s %-3s %-40s %6d %8.1f" $level $corner $class $count $worst]
+  lassign [dict get $rows $class] listed failing worst
+  puts $channel [join [list $level $corner $class $listed $failing [format %.1f $worst]] \t]
+  puts [format "%-10s %-3s %-40s %6d %6d %8.1f" $level $corner $class $listed $failing $worst]
 }
 close $channel
 set worst [expr {[sta::worst_slack_cmd $check] * 1e12}]
-puts [format "%s %s worst %s slack %.1f ps, %d failing endpoints" $level $corner \
-  [expr {$check eq "max" ? "setup" : "hold"}] $worst [llength $ends]]
+puts [format "%s %s worst %s slack %.1f ps, %d endpoints listed up to %s ps" $level $corner \
+  [expr {$check eq "max" ? "setup" : "hold"}] $worst [llength $ends] $slack_max_ps]
