@@ -40,10 +40,10 @@ endef
 .PHONY: xcheck-slice xcheck-top xcheck-refuses
 
 xcheck-slice:
-	$(call xcheck_run,eca_slice,$(SIMS_DIR)/xcheck_slice,$(call design_files,eca_slice),$(XCHECK_RUNS))
+	$(call xcheck_run,eca_slice,$(SIMS_DIR)/xcheck_slice,$(call design_files,$(SLICE_DESIGN)),$(XCHECK_RUNS))
 
 xcheck-top:
-	$(call xcheck_run,eca_top,$(SIMS_DIR)/xcheck_top,$(call design_files,eca_top),$(XCHECK_RUNS))
+	$(call xcheck_run,eca_top,$(SIMS_DIR)/xcheck_top,$(call design_files,$(TOP_DESIGN)),$(XCHECK_RUNS))
 
 # RESET X CHECK REFUSALS
 # One slice copy loses the reset of its descriptor slot valid bits, and the
