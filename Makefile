@@ -15,7 +15,7 @@ include flow/checks.mk
 include tools/eco.mk
 include tools/spares.mk
 include tools/eco2.mk
-include tools/grade.mk
+include flow/grade.mk
 
 # Release 1.3 hands off the top with the register change in metal and the
 # slice of release 1.2.
@@ -72,7 +72,7 @@ checks:
 # has a folder of its own.
 CI_DIR := build/ci
 
-.PHONY: bench bench-eco1 bench-eco2 early-slice early-top
+.PHONY: bench bench-eco1 bench-eco2 bench-1100 early-slice early-top ci-1100
 
 bench:
 	$(SIGNOFF) run signoff/eca_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
@@ -84,29 +84,48 @@ bench-eco1: eco1-src
 bench-eco2: eco2-src
 	$(SIGNOFF) run signoff/eca_top_eco2.toml --only lock,design,bench --out $(CI_DIR)/bench_eco2
 
+bench-1100: eco2-src
+	$(SIGNOFF) run signoff/eca_top_1100.toml --only lock,design,bench --out $(CI_DIR)/bench_1100
+
+# A grade runs these under its own design name.
 early-slice: $(PNR_DIR)/eca_slice/9_check_placed.odb
-	$(SIGNOFF) run signoff/eca_slice.toml --early $(PNR_DIR)/eca_slice/8_place.def --out $(CI_DIR)/early_slice
+	$(SIGNOFF) run signoff/$(SLICE_DESIGN).toml --early $(PNR_DIR)/eca_slice/8_place.def --out $(CI_DIR)/early_$(SLICE_DESIGN)
 
 early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/eca_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_top
+	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_$(TOP_DESIGN)
+
+# The grade's slice placed and routed for its views, and both levels' early
+# sign-off.
+ci-1100:
+	$(grade_make) synth-slice place-slice early-slice views-slice synth-top early-top
 
 # CONTINUOUS INTEGRATION
-# The benches and mutants run beside the flow; all must pass.
+# The benches and mutants run beside the flow; all must pass. The platform
+# copy and the patched sources are made first, because several of the jobs
+# read them.
 ci:
 	mkdir -p $(CI_DIR)
+	$(MAKE) platform eco2-src >$(CI_DIR)/shared_inputs.log 2>&1 || { tail -20 $(CI_DIR)/shared_inputs.log; exit 1; }
 	$(MAKE) bench >$(CI_DIR)/bench.log 2>&1 & bench_pid=$$!; \
 	$(MAKE) bench-eco1 >$(CI_DIR)/bench_eco1.log 2>&1 & eco_pid=$$!; \
 	$(MAKE) bench-eco2 >$(CI_DIR)/bench_eco2.log 2>&1 & eco2_pid=$$!; \
+	$(MAKE) bench-1100 >$(CI_DIR)/bench_1100.log 2>&1 & grade_bench_pid=$$!; \
+	$(MAKE) ci-1100 >$(CI_DIR)/flow_1100.log 2>&1 & grade_pid=$$!; \
 	$(MAKE) checks platform synth-slice place-slice check-placed-refuses check-floorplan check-floorplan-refuses \
 	  equiv-slice equiv-refuses early-slice views-slice synth-top early-top check-withdrawn; flow_status=$$?; \
 	wait $$bench_pid; bench_status=$$?; \
 	wait $$eco_pid; eco_status=$$?; \
 	wait $$eco2_pid; eco2_status=$$?; \
+	wait $$grade_bench_pid; grade_bench_status=$$?; \
+	wait $$grade_pid; grade_status=$$?; \
 	tail -40 $(CI_DIR)/bench.log; \
 	tail -20 $(CI_DIR)/bench_eco1.log; \
 	tail -20 $(CI_DIR)/bench_eco2.log; \
-	echo "flow $$flow_status, bench $$bench_status, ECO benches $$eco_status $$eco2_status"; \
-	test $$flow_status -eq 0 -a $$bench_status -eq 0 -a $$eco_status -eq 0 -a $$eco2_status -eq 0
+	tail -20 $(CI_DIR)/bench_1100.log; \
+	tail -20 $(CI_DIR)/flow_1100.log; \
+	echo "flow $$flow_status, bench $$bench_status, ECO benches $$eco_status $$eco2_status, grade bench $$grade_bench_status, grade flow $$grade_status"; \
+	test $$flow_status -eq 0 -a $$bench_status -eq 0 -a $$eco_status -eq 0 -a $$eco2_status -eq 0 \
+	  -a $$grade_bench_status -eq 0 -a $$grade_status -eq 0
 
 # QUICK BENCH
 # The bench in Verilator alone, without the sign-off command's other checks.
@@ -381,11 +400,11 @@ eco2-picture: $(ECO2_PICTURE)
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the ECOs on the released top and
-# the spare fields, then the sign-off command on each configuration and the
-# project's own checks on every release. Each part runs even when one before
-# it failed, so one pass shows every miss; the target fails if any did. The
-# releases can also be signed off one at a time (signoff-1.0 to
-# signoff-1.3), each after the whole build.
+# the spare fields and the 1.1 GHz grade, then the sign-off command on each
+# configuration and the project's own checks on every release. Each part
+# runs even when one before it failed, so one pass shows every miss; the
+# target fails if any did. The releases can also be signed off one at a time
+# (signoff-1.0 to signoff-1.4), each after the whole build.
 SIGNOFF_DIR := build/signoff_all
 SIGNOFF_FLAGS ?=                  # --record renews runs/signoff.csv, or --release applies the release bars
 CHECKS_1.0 := check-withdrawn check-floorplan xcheck-slice xcheck-top scan-shift-slice scan-shift-top \
@@ -395,14 +414,18 @@ CHECKS_1.2 := spare-reach spare-reach-refuses cell-counts scan-shift-spares flat
   spare-margin
 CHECKS_1.3 := xcheck-eco2 scan-shift-eco2 flat-timing-eco2 check-noc-eco2 clock-tree-eco2 eco2-masks eco2-masks-refuses \
   bench-eco2-refuses spare-reach-eco2
+CHECKS_1.4 := release-unchanged grade-classes supply-places-1100 supply-places-1100-refuses flat-timing-1100 \
+  scan-shift-1100 xcheck-1100 clock-trees-1100 check-noc-1100 check-floorplan-1100 spare-reach-1100 cell-counts-1100 \
+  check-withdrawn ir-sum-1100 ir-sum-1100-refuses
 # A top's levels check needs its slice's run on the same GDS, so each
 # release signs off the slice that it uses.
 CONFIGS_1.0 := eca_slice eca_top
 CONFIGS_1.1 := eca_slice eca_top_eco1
 CONFIGS_1.2 := eca_slice_spares eca_top_spares
 CONFIGS_1.3 := eca_slice_spares eca_top_eco2
-RELEASES := 1.0 1.1 1.2 1.3
-CONFIGS_ALL := eca_slice eca_top eca_top_eco1 eca_slice_spares eca_top_spares eca_top_eco2
+CONFIGS_1.4 := eca_slice_1100 eca_top_1100
+RELEASES := 1.0 1.1 1.2 1.3 1.4
+CONFIGS_ALL := eca_slice eca_top eca_top_eco1 eca_slice_spares eca_top_spares eca_top_eco2 eca_slice_1100 eca_top_1100
 
 .PHONY: signoff layouts $(addprefix signoff-,$(RELEASES))
 layouts:
@@ -424,6 +447,10 @@ endef
 
 $(addprefix signoff-,$(RELEASES)): signoff-%: layouts
 	$(call signoff_release,$(CONFIGS_$*),$(CHECKS_$*))
+
+# The grade's layouts start from none of the releases, but its [frozen]
+# tables and checks read release 1.2's slice and release 1.3's top.
+signoff-1.4 signoff: grade-layouts
 
 signoff: layouts
 	$(call signoff_release,$(CONFIGS_ALL),$(foreach release,$(RELEASES),$(CHECKS_$(release))))
@@ -487,6 +514,26 @@ supply-places-1100-refuses: scripts/check_supply_places.py
 	  $(REFUSED_DIR)/slice_moved.txt
 	grep -E '^FAIL supply pins and slice places: 1 difference in' $(REFUSED_DIR)/slice_moved.txt
 
+# RELEASES UNCHANGED
+# The synthesized netlists and final DEFs of releases 1.0 to 1.3 must come
+# out of the build byte for byte as they were released. GDS files carry the
+# time they were written and are left out. make release-outputs-list writes
+# the list from a build of the release commit.
+RELEASE_OUTPUTS = $(SLICE_NETLIST) $(TOP_NETLIST) $(ECO1_NETLIST) $(ECO2_NETLIST) \
+  $(SLICE_DIR)/15_final.def $(TOP_DIR)/15_final.def $(ECO1_PNR)/15_final.def \
+  $(SPARE_SLICE)/15_final.def $(SPARE_TOP)/15_final.def $(ECO2_PNR)/15_final.def
+RELEASE_OUTPUTS_LIST := tests/cases/release_outputs.sha256
+
+.PHONY: release-unchanged release-outputs-list
+release-unchanged:
+	@mkdir -p $(GRADE_CHECKS)
+	sha256sum $(RELEASE_OUTPUTS) >$(GRADE_CHECKS)/release_outputs.sha256
+	grep -v '^#' $(RELEASE_OUTPUTS_LIST) | diff - $(GRADE_CHECKS)/release_outputs.sha256
+	@echo "releases 1.0 to 1.3: $$(grep -c . $(GRADE_CHECKS)/release_outputs.sha256) outputs unchanged"
+
+release-outputs-list:
+	{ echo "# generated by make release-outputs-list"; sha256sum $(RELEASE_OUTPUTS); } >$(RELEASE_OUTPUTS_LIST)
+
 # TIMING BY ENDPOINT CLASS
 # Endpoints of each level at the grade's period on sign-off's parasitics,
 # by class, with their worst slack and the count that fails: first of the
@@ -520,3 +567,70 @@ grade-baseline: scripts/endpoint_classes.tcl scripts/sta_libraries.tcl constrain
 
 grade-classes: scripts/endpoint_classes.tcl scripts/sta_libraries.tcl constraints/eca_slice_$(GRADE).sdc constraints/eca_top_$(GRADE).sdc
 	$(call class_tables,$(GRADE_CLASSES),$(GRADE_SLICE)/15_final.v,eca_slice_$(GRADE),$(GRADE_TOP)/15_final.v,eca_top_$(GRADE),$(GRADE_SLICE)/views)
+
+# PROJECT CHECKS OF THE GRADE
+# The release checks on the grade's layouts and sign-off runs, at the
+# grade's period. The clock trees are held to 5% of 909 ps.
+GRADE_SIMS := $(GRADE_DIR)/sims
+GRADE_SKEW_LIMIT_PS := 45
+IR_LIMIT_PCT := 3.0
+
+.PHONY: xcheck-1100 scan-shift-1100 check-floorplan-1100 flat-timing-1100 check-noc-1100 clock-trees-1100 \
+  spare-reach-1100 cell-counts-1100 ir-sum-1100 ir-sum-1100-refuses
+xcheck-1100:
+	$(grade_make) SIMS_DIR=$(GRADE_SIMS) xcheck-slice xcheck-top
+
+scan-shift-1100:
+	$(grade_make) scan-shift-spares
+
+check-floorplan-1100:
+	$(grade_make) check-floorplan
+
+flat-timing-1100:
+	TOP_RUN=eca_top_$(GRADE) SLICE_RUN=eca_slice_$(GRADE) $(MAKE) --no-print-directory flat-timing \
+	  TOP_LAYOUT_DIR=$(GRADE_TOP) SLICE_LAYOUT_DIR=$(GRADE_SLICE) CHECKS_DIR=$(GRADE_CHECKS) FLAT_SDC=constraints/eca_top_$(GRADE).sdc
+
+check-noc-1100:
+	$(MAKE) --no-print-directory check-noc TOP_LAYOUT_DIR=$(GRADE_TOP) CHECKS_DIR=$(GRADE_CHECKS)
+
+# $(1) level, $(2) layout folder
+grade_clock_tree = CLOCK_LEVEL=$(1) CLOCK_LAYOUT_DIR=$(2) CLOCK_SKEW_LIMIT_PS=$(GRADE_SKEW_LIMIT_PS) \
+  SDC_FILE=constraints/$(1)_$(GRADE).sdc SLICE_LEF=$(GRADE_SLICE)/views/eca_slice.lef \
+  SLICE_SLOW_LIB=$(GRADE_SLICE)/views/eca_slice_SS.lib PORT_DRIVERS=0 \
+  openroad -exit scripts/clock_tree.tcl >$(GRADE_CHECKS)/clock_tree_$(1).log 2>&1; \
+  status=$$?; grep '^clock tree' $(GRADE_CHECKS)/clock_tree_$(1).log || tail -5 $(GRADE_CHECKS)/clock_tree_$(1).log; \
+  test $$status -eq 0
+
+clock-trees-1100:
+	@mkdir -p $(GRADE_CHECKS)
+	$(call grade_clock_tree,eca_slice,$(GRADE_SLICE))
+	$(call grade_clock_tree,eca_top,$(GRADE_TOP))
+
+spare-reach-1100: scripts/check_spare_reach.py
+	@mkdir -p $(GRADE_CHECKS)
+	status=0; \
+	$(call spare_reach,$(GRADE_SLICE)/15_final.def,eca_slice,,$(GRADE_CHECKS)/reach_slice.txt) || status=1; \
+	$(call spare_reach,$(GRADE_TOP)/15_final.def,eca_top,$(GRADE_SLICE)/views/eca_slice.lef --far-reach-um $(SPARE_FAR_REACH_UM) \
+	  --far-registers $(foreach pattern,$(SPARE_FAR_REGISTERS),'$(pattern)'),$(GRADE_CHECKS)/reach_top.txt) || status=1; \
+	tail -n 1 $(GRADE_CHECKS)/reach_slice.txt $(GRADE_CHECKS)/reach_top.txt; exit $$status
+
+cell-counts-1100:
+	@mkdir -p $(GRADE_CHECKS)
+	status=0; \
+	for netlist in $(GRADE_SLICE)/15_final.v $(GRADE_TOP)/15_final.v; do \
+	  echo "== $$netlist"; scripts/cell_counts.tcl $$netlist 28 || status=1; \
+	done >$(GRADE_CHECKS)/cell_counts.txt; \
+	grep -E '^(==|standard cells|  SLVT|cell_counts)' $(GRADE_CHECKS)/cell_counts.txt; exit $$status
+
+# The static drops of the two levels add, so their sum per rail must stay
+# within the whole budget. A budget of 1% must be refused.
+ir_sum = $(PYTHON_EXE) scripts/ir_sum.py --slice-report $(SIGNOFF_OUT)/eca_slice_$(GRADE)/report.json \
+  --top-report $(SIGNOFF_OUT)/eca_top_$(GRADE)/report.json --limit-pct $(1)
+
+ir-sum-1100: scripts/ir_sum.py
+	@mkdir -p $(GRADE_CHECKS)
+	set -o pipefail; $(call ir_sum,$(IR_LIMIT_PCT)) | tee $(GRADE_CHECKS)/ir_sum.txt
+
+ir-sum-1100-refuses: scripts/ir_sum.py
+	$(call ir_sum,1.0) >$(GRADE_CHECKS)/ir_sum_refused.txt; test $$? -eq 1
+	grep -E '^FAIL IR of slice and top: [12] of 2 rails over 1.0 %' $(GRADE_CHECKS)/ir_sum_refused.txt
