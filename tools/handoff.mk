@@ -24,7 +24,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_netlists,$(level))))
 # One corner a session, in functional mode, from the constraints without
 # port drivers.
 define handoff_timing_view
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: flow/handoff_views.tcl $(PNR_COMMON) constraints/$(1).sdc \
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: flow/handoff_views.tcl $(PNR_COMMON) constraints/$(1)$(HANDOFF_SDC_SUFFIX).sdc \
     $(HANDOFF_DIR)/$(1)/$(1).spef $(if $(filter eca_top,$(1)),$(HANDOFF_DIR)/eca_slice/eca_slice_%.lib)
 	$$(call handoff_need,$(call handoff_final,$(1)).odb)
 	$(call handoff_env,$(1)) $$(call handoff_block_libs,$(1),$$*) VIEW=$$* PORT_DRIVERS=0 \
