@@ -48,6 +48,78 @@ proc needs_repair {found} {
   return 0
 }
 
+# SLICE CLOCK ON THE ROUTED TOP
+# Where the level asks for it (slice_clock_alignment), the delay cells that
+# the clock-tree stage put in front of the top's register tree are weighed
+# again on the routed wires, whose trunk and tree delays differ from the
+# global routes by tens of ps. Taking one cell out moves the top's registers,
+# and with them the port budgets' reference, earlier by its delay. That
+# helps the stream inputs into the slices and costs their outputs as much,
+# so the cells that bring the worst of each closest to the other come out.
+set realigned_nets {}
+if {[info exists slice_clock_alignment] && $slice_clock_alignment} {
+  proc crossing_slack {from to} {
+    set ends [find_timing_paths -from $from -to $to -path_delay max -scenes func_slow]
+    if {![llength $ends]} { error "no path from [llength $from] pins to [llength $to] pins" }
+    return [expr {1e12 * [[lindex $ends 0] slack]}]
+  }
+  set slice_cells [get_cells -filter "ref_name == $slice_master" *]
+  set into [crossing_slack [get_ports -filter "direction == input" {sec_* old_* chk_* pdl_*}] \
+    [get_pins -of_objects $slice_cells -filter "direction == input"]]
+  set out_of [crossing_slack [get_pins -of_objects $slice_cells -filter "direction == output"] \
+    [get_ports -filter "direction == output" {sec_* old_* chk_* pdl_*}]]
+
+  # The register tree's delay cells, from the trunk towards the registers.
+  set chain {}
+  set net [[[$block findInst clock_trunk_registers] findITerm Y] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_delay* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+
+  set steps [lmap cell $chain {
+    expr {[get_property [get_pins [$cell getName]/Y] arrival_max_rise] - [get_property [get_pins [$cell getName]/A] arrival_max_rise]}
+  }]
+  set step [expr {[llength $steps] ? [tcl::mathop::+ {*}$steps] / [llength $steps] : 0.0}]
+  set count [expr {$step > 0 ? min([llength $chain], max(0, round(($out_of - $into) / (2 * $step)))) : 0}]
+  puts [format "Slice clock: worst input into a slice %.1f ps, output %.1f ps; %d of %d delay cells of %.1f ps come out" \
+    $into $out_of $count [llength $chain] $step]
+
+  # Each cell's loads go to its input net, and that net is routed again.
+  foreach cell [lrange $chain end-[expr {$count - 1}] end] {
+    if {!$count} break
+    set output_net [[$cell findITerm Y] getNet]
+    set input_net [[$cell findITerm A] getNet]
+    foreach object [list $cell $output_net $input_net] {
+      $object setDoNotTouch 0
+    }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+    if {$input_net ni $realigned_nets} {
+      lappend realigned_nets $input_net
+    }
+  }
+  foreach net $realigned_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setDoNotTouch 1
+  }
+}
+
 # BEFORE
 set before [violations]
 puts "ECO before: $before"
@@ -66,7 +138,7 @@ foreach net [$block getNets] {
 # A clean database is written back as it was read. The repairs are not run
 # on it, because they pad endpoints that meet hold narrowly and take wires
 # off nets that they then leave unchanged.
-if {![needs_repair $before]} {
+if {![needs_repair $before] && ![llength $realigned_nets]} {
   write_stage 13_eco
   file copy -force $results/12_detail_route.spef $results/13_eco.spef
   set report [open $results/13_eco_changes.rpt w]
@@ -138,6 +210,11 @@ foreach inst [concat $added $resized] {
 }
 foreach net [$block getNets] {
   if {[$net getWire] eq "NULL" && [dict exists $wired_before [$net getName]] && $net ni $nets} {
+    lappend nets $net
+  }
+}
+foreach net $realigned_nets {
+  if {$net ni $nets} {
     lappend nets $net
   }
 }

@@ -20,6 +20,7 @@ HANDOFF_TOP_GDS ?= $(TOP_GDS)
 HANDOFF_TOP_RUN ?= eca_top
 HANDOFF_INVENTORIES ?=
 HANDOFF_RELEASE ?= release 1.0
+HANDOFF_SDC_SUFFIX ?=
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 HANDOFF_LEVELS := eca_slice eca_top
@@ -36,7 +37,7 @@ handoff_blocks = $(if $(filter eca_top,$(1)),BLOCK_LEFS=$(HANDOFF_DIR)/eca_slice
 handoff_block_libs = $(if $(filter eca_top,$(1)),BLOCK_LIBS=$(HANDOFF_DIR)/eca_slice/eca_slice_$(2).lib)
 signoff_block_libs = $(if $(filter eca_top,$(1)),BLOCK_LIBS=$(HANDOFF_SLICE_VIEW_DIR)/eca_slice_$(2).lib)
 handoff_env = DESIGN_NAME=$(1) RESULTS_DIR=$(PNR_DIR)/$(1) FINAL=$(call handoff_final,$(1)) VIEW_DIR=$(HANDOFF_DIR)/$(1) \
-  SDC_FILE=constraints/$(1).sdc $(call handoff_blocks,$(1))
+  SDC_FILE=constraints/$(1)$(HANDOFF_SDC_SUFFIX).sdc $(call handoff_blocks,$(1))
 handoff_need = @test -f $(1) || { echo "hand-off: no $(1)"; exit 1; }
 
 # $(1) level
@@ -98,7 +99,7 @@ $(HANDOFF_DIR)/$(1)/$(1).spef: flow/handoff_timing.tcl $(PNR_COMMON) $(if $(filt
 	$(call handoff_env,$(1)) VIEW=SPEF $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit flow/handoff_timing.tcl \
 	  >$(HANDOFF_WORK_DIR)/$(1)/spef.log 2>&1 || { tail -20 $(HANDOFF_WORK_DIR)/$(1)/spef.log; exit 1; }
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1).sdc
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1)$(HANDOFF_SDC_SUFFIX).sdc
 	$(call handoff_env,$(1)) $$(call signoff_block_libs,$(1),$$(word 2,$$(subst _, ,$$*))) \
 	  VIEW=SDC SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) LIBERTY_DIR=$(HANDOFF_WORK_DIR)/$(1)/liberty_$$* \
 	  $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit flow/handoff_timing.tcl \

@@ -1,2 +1,5 @@
-# FLOORPLAN
-# The top follows from the slice's abstract and keeps its outline unchanged.
+# ECO
+# The slices' clock is weighed against the top's registers again on the
+# routed wires, and delay cells of the register tree come out to share the
+# margin between the stream inputs and outputs of the slices.
+set slice_clock_alignment 1
