@@ -548,6 +548,24 @@ GRADE_HANDOFF := HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_WORK_DIR=$(GRADE_DIR)/
 handoff-1100:
 	$(grade_make) $(GRADE_HANDOFF) handoff handoff-check
 
+# PICTURES OF THE GRADE
+# Each routed level up to M6, supply mesh hidden, as for release 1.0.
+GRADE_PICTURES := $(GRADE_DIR)/pictures
+
+# $(1) level, $(2) layout folder, $(3) resolution
+define grade_picture
+$(GRADE_PICTURES)/$(1)_1100.png: $(2)/15_final.odb flow/image.tcl
+	@mkdir -p $$(@D)
+	DESIGN_NAME=$(1) RESULTS_DIR=$(2) IMAGE_STAGE=15_final IMAGE_SUPPLY=0 BLOCK_LEFS=$(GRADE_SLICE)/views/eca_slice.lef \
+	  IMAGE_LAYERS="M1 M2 M3 M4 M5 M6" IMAGE_RESOLUTION=$(3) \
+	  QT_QPA_PLATFORM=offscreen IMAGE_FILE=$$@ $(OPENROAD) -exit flow/image.tcl >$$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+$(eval $(call grade_picture,eca_slice,$(GRADE_SLICE),0.3))
+$(eval $(call grade_picture,eca_top,$(GRADE_TOP),0.45))
+
+.PHONY: grade-pictures
+grade-pictures: $(GRADE_PICTURES)/eca_slice_1100.png $(GRADE_PICTURES)/eca_top_1100.png
+
 # TIMING BY ENDPOINT CLASS
 # Endpoints of each level at the grade's period on sign-off's parasitics,
 # by class, with their worst slack and the count that fails: first of the
