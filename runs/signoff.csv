@@ -14,6 +14,21 @@ eca_slice,setup_slack_ns,0.090678
 eca_slice,synth_cells,21013
 eca_slice,timed_endpoints,21765
 eca_slice,wire_length_um,220746
+eca_slice_1100,bench_chunk_cycles,261
+eca_slice_1100,bench_sector_latency,8
+eca_slice_1100,cell_area_um2,4087.34
+eca_slice_1100,core_area_um2,13489.5
+eca_slice_1100,die_area_um2,13999.4
+eca_slice_1100,excepted_endpoints,4
+eca_slice_1100,exceptions,4
+eca_slice_1100,hold_slack_ns,0.002692
+eca_slice_1100,max_delays_ns,0.909
+eca_slice_1100,period_ns,0.909
+eca_slice_1100,power_mw,78.5818
+eca_slice_1100,setup_slack_ns,0.034767
+eca_slice_1100,synth_cells,21206
+eca_slice_1100,timed_endpoints,21765
+eca_slice_1100,wire_length_um,219434
 eca_slice_spares,bench_chunk_cycles,261
 eca_slice_spares,bench_sector_latency,8
 eca_slice_spares,cell_area_um2,4075.61
@@ -44,6 +59,21 @@ eca_top,setup_slack_ns,0.030183
 eca_top,synth_cells,18845
 eca_top,timed_endpoints,34226
 eca_top,wire_length_um,529685
+eca_top_1100,bench_chunk_cycles,261
+eca_top_1100,bench_sector_latency,8
+eca_top_1100,cell_area_um2,4836.27
+eca_top_1100,core_area_um2,81939.5
+eca_top_1100,die_area_um2,83193.7
+eca_top_1100,excepted_endpoints,2200
+eca_top_1100,exceptions,10
+eca_top_1100,hold_slack_ns,0.009776
+eca_top_1100,max_delays_ns,13.409
+eca_top_1100,period_ns,0.909
+eca_top_1100,power_mw,343.172
+eca_top_1100,setup_slack_ns,0.014505
+eca_top_1100,synth_cells,19142
+eca_top_1100,timed_endpoints,34226
+eca_top_1100,wire_length_um,535543
 eca_top_eco1,bench_chunk_cycles,261
 eca_top_eco1,bench_sector_latency,8
 eca_top_eco1,cell_area_um2,4565.57
