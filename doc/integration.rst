@@ -46,6 +46,63 @@ as before), and ``make handoff`` builds the top's views from the ECO'd
 database, with the release named in each manifest row (run record "ECO 1:
 saturating error counters on the released top").
 
+The 1.1 GHz grade
+-----------------
+
+Release 1.4 is release 1.3 closed with ``clk`` at 909 ps. Function,
+registers, ID and every cycle figure of the interface specification are
+release 1.3's. The outline, signal pins and their order, supply pins, slice
+places, channels, NoC tracks, M8 and M9 straps, port budgets (in ns), scan
+chains, resets and the spare fields below hold for it unchanged. Sign-off
+checks the outline and signal pins against release 1.3's top and release
+1.2's slice, and ``make supply-places-1100`` checks the supply pins of both
+levels and the four slice origins and orientations. Both levels were laid
+out again, so every cell and wire differs from release 1.3.
+
+What differs for the chip is the clock and the power. The grade's
+constraints are ``constraints/eca_top_1100.sdc`` and
+``constraints/eca_slice_1100.sdc``. Its clock insertion at the port
+registers, from the sign-off runs of release-1.4 beside the runs
+``eca_top_eco2`` and ``eca_slice_spares`` on release 1.3's top and release
+1.2's slice:
+
+.. list-table:: Mean clock arrival at the port registers
+   :header-rows: 1
+
+   * - Level, clock
+     - Corner
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - Top, ``clk``
+     - SS / TT / FF
+     - 336.2 / 251.1 / 202.6 ps
+     - 331.0 / 247.2 / 199.6 ps
+   * - Top, ``hclk``
+     - SS / TT / FF
+     - 155.8 / 113.4 / 90.4 ps
+     - 142.2 / 104.3 / 83.6 ps
+   * - Slice, ``clk`` from its clock pin
+     - SS / TT / FF
+     - 192.2 / 139.4 / 110.5 ps
+     - 193.4 / 139.8 / 110.4 ps
+
+The chip's interface registers must be clocked at the grade's figures, 5
+ps earlier at SS than for release 1.3 on ``clk`` and 14 ps earlier on
+``hclk``. The skew at the top's port registers is 18.2 ps at SS (limit 5%
+of the period, 45 ps).
+
+The workload draws 343.2 mW at TT (312.5 mW at 1.0 GHz), with each active
+SRAM at 4.4 mW. The static drop is 2.067% on ``VDD`` and 2.046% on ``VSS``
+in the top (2.1% allowed) and 0.584% and 0.563% in a slice (0.9% allowed),
+2.651% and 2.609% added, so 0.35% of the 3% is unused and none is set aside
+for the chip grid. Both figures rest on the SRAM model.
+
+``make handoff-1100`` writes both grade levels' views into
+``build/grade_1100/handoff/`` with the grade's constraints and reads them
+back as ``make handoff-check`` does for release 1.3 (run record "Release run
+of 1.4"). The manifests name release 1.4 and the runs ``eca_slice_1100`` and
+``eca_top_1100``.
+
 Outline
 -------
 

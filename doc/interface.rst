@@ -10,6 +10,11 @@ old 4 KiB chunk and emits the rewritten chunk and its parity deltas.
 Sizes and field positions are defined once in ``rtl/common/eca_pkg.sv``; the
 tables below give the same figures.
 
+Release 1.4 is a 1.1 GHz grade of release 1.3. Every figure here in
+cycles, the latencies, throughput, ready-to-valid behaviour and reset
+lengths included, holds for it unchanged, and the reset lengths count cycles
+of its faster ``clk``.
+
 Ports of eca_top
 ----------------
 
@@ -30,7 +35,7 @@ feeds slice ``s`` only, and the completions of slice ``s`` leave on ``cpl_`` por
      - in
      - 1
      -
-     - Core clock (1.0 GHz) and its active-low reset
+     - Core clock (1.0 GHz, 1.1 GHz in release 1.4) and its active-low reset
    * - ``hclk``, ``hresetn``
      - in
      - 1

@@ -589,3 +589,185 @@ Every changed path is on ``hclk`` (2.5 ns), whose worst setup slack at SS is
 10 um costs 35 to 45 ps. The error path gains four stages, 140 to 180 ps,
 and the read bits one stage, 35 to 45 ps. No ``clk`` path changes, so the
 top's +26.1 ps stands. The added delay can only help hold.
+
+The 1.1 GHz grade
+-----------------
+
+Release 1.4 is a grade of the whole design with ``clk`` at 909 ps. Function,
+registers, bench, outline, signal and supply pins, slice places, channels,
+NoC tracks, straps, spare field, scan chains and clock gating are those of
+release 1.3. The port budgets stay in ns (south 400 ps, west 450 ps, north
+500 ps, AHB 1.0 ns), so the grade takes no time from the chip, and each
+active SRAM is counted at 4.4 mW. The static drop is split 0.9% in a slice
+and 2.1% in the top. Releases 1.0 to 1.3 stay the 1.0 GHz grade and are
+built and signed off as before.
+
+The grade has its own RTL tree (``rtl_1100``), constraints
+(``constraints/*_1100.sdc``), design files and sign-off configurations. Its
+layouts are the release flow run again in ``build/grade_1100`` by ``make
+grade-layouts``, with ``flow/LEVEL/settings_1100.tcl`` read after the level
+settings. The slice keeps release 1.0's core of 130.788 x 103.140 um, which
+fixes the top's outline and slice places as well. The slice's ``iss_`` and
+``done_`` budgets are half the new cycle (455 ps), and ``scan_in`` keeps
+650 ps, the top's 450 ps plus its wire to the slice's west edge.
+
+Starting point
+~~~~~~~~~~~~~~
+
+We first timed release 1.3's layouts (release 1.2's slice, release 1.3's top)
+at 909 ps with the grade's constraints, on the parasitics that sign-off
+extracted for runs ``eca_slice_spares`` and ``eca_top_eco2`` (``make
+grade-baseline``). A class holds the failing endpoints of one kind. A path
+between registers counts under the unit of its endpoint.
+
+.. list-table:: Release 1.3's layouts at 909 ps, setup at SS
+   :header-rows: 1
+
+   * - Level, class
+     - Failing
+     - Worst (ps)
+     - Worst path
+   * - Top, registers in ``u_core_regs``
+     - 32
+     - -64.9
+     - ``failed_sectors[3]`` to ``crc_errors[31]`` of slice 3, the
+       saturating add of ECO 1
+   * - Top, registers in ``u_tracker``
+     - 54
+     - -60.8
+     - entry ``held`` to ``entries_in_use[4]`` (32-entry count), and the
+       deferred queue's ``write_pointer`` to entry ``held`` (-47.7)
+   * - Top, top-slice crossings
+     - 8
+     - -57.9
+     - ``pdl_ready[1]`` to ``u_slice1``. South-row slices -54.5 to -57.9,
+       north row -29.8 to -30.2, all eight on ``chk_ready`` and ``pdl_ready``
+   * - Top, port to register
+     - 38
+     - -40.5
+     - ``cpl_ready[3]`` to ``u_issue_queue3.room_two``, and all four
+       ``cpl_ready`` into the completion queues
+   * - Top, registers in ``u_issue_queue0``
+     - 2
+     - -25.3
+     - entry ``held`` through the deferred head's release to ``room``
+   * - Top, registers in ``u_defer_queue``
+     - 1
+     - -18.2
+     - the same release to ``occupancy[8]``
+   * - Slice, scan port in the functional mode
+     - 1
+     - -0.4
+     - ``scan_in[16]`` to ``u_control.done_entry[2]`` (SI) at 650 ps
+   * - Slice, registers in ``u_aligner`` and clock-gate enables
+     - 0
+     - +12.0, +12.1
+     - the CRC step, and the output gates' enables from the live readies
+
+No endpoint reaches an SRAM pin, and no hold check fails at FF (slice +9.3
+ps, top +9.9 ps). Both levels are otherwise met with the release's margins.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Every class is a path that the 1.0 GHz layouts closed with the repairs
+stopping once it met, or that ECO 1 added to a placed column, so we take
+the cheapest fix first and judge it after placement and global routing.
+
+* Layout at the grade's period. Synthesis and every repair stage aim at
+  909 ps, so gates on these paths are sized and moved to Vt flavours by
+  slack. ECO 1's saturating counters become a synthesized 33-bit add next to
+  their registers instead of 393 gates added to a placed column. We
+  expected this alone to recover the counters and most of the tracker and
+  queue paths, 40 to 70 ps, for a few points of SLVT.
+* Slice clock. The crossings count from the top's mean register arrival.
+  The clock-tree stage lines the slices' registers up with the top's on
+  global routes, and the routed layout drifts from that estimate (58 ps in
+  the grade's second run, 26 ps in release 1.0). The grade's routed ECO
+  stage therefore weighs the delay cells in front of the top's register
+  tree again and takes out as many as bring the worst stream input into a
+  slice and the worst output from one closest, 27 ps a cell.
+* Crossings. The ``chk_ready`` and ``pdl_ready`` inputs already have
+  fast crossing buffers (``BUFx12f`` SLVT) within 3 um of each slice pin.
+  The cheap part left is the slice's own path from the pin to its registers
+  and gates, which its layout closes at 909 ps. If that is not enough, the
+  next step is a registered ready at the top's north strip (one more cycle
+  from ready to valid, which the two-beat skid absorbs), 150 ps or more.
+* Ports. ``cpl_ready`` drives the completion queue's pop and the issue
+  queue's ``room``. The fix after sizing is a registered pop (``room``
+  computed a cycle later, which only lowers throughput when an issue
+  queue is full), about 100 ps.
+* Tracker. ``entries_in_use`` feeds only STATUS through the snapshot, so
+  its count can take two cycles (four partial counts of eight entries
+  registered first), about 150 ps, with no change seen at the ports. The
+  deferred queue's ``stored`` flag can be registered from the next pointers,
+  which takes the 9-bit compare off the lookup cycle, about 60 ps, and
+  changes no cycle.
+* Clock. Useful skew at the tracker and counter registers, up to the 30 ps
+  that the builder may spend, would cost the ports' skew budget.
+* Vt. SLVT is capped at 28% of the cells at each level. Release 1.3 uses
+  0.2% (slice) and 4.7% (top), so there is room. Each SLVT swap costs hold
+  at FF and leakage at every corner.
+
+The layout at the grade's period and the slice clock's second weighing
+closed every class at both levels, so no RTL change was made. The RTL tree
+is release 1.3's sources unchanged, and the RTL fixes above stay as the next
+step should margin be needed later.
+
+Result
+~~~~~~
+
+Run release-1.4 (``make grade-classes`` on the sign-off parasitics of runs
+``eca_slice_1100`` and ``eca_top_1100``) lists no failing endpoint at either
+level. The worst of each class that comes within 100 ps:
+
+.. list-table:: The grade at 909 ps, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Level, class
+     - Release 1.3's layouts
+     - Grade
+   * - Top, registers in ``u_core_regs``
+     - -64.9 ps (32 failing)
+     - +97.3 ps
+   * - Top, registers in ``u_tracker``, ``u_issue_queue0``, ``u_defer_queue``
+     - -60.8, -25.3, -18.2 ps
+     - more than +100 ps
+   * - Top, top-slice crossings
+     - -57.9 ps (8 failing)
+     - +19.2 ps (``pdl_ready[1]``)
+   * - Top, port to register
+     - -40.5 ps (38 failing)
+     - +14.6 ps (``cpl_ready[0]`` to ``u_issue_queue0.room_two``)
+   * - Top, scan ports in the functional mode
+     - +10.4 ps
+     - +63.5 ps
+   * - Top, hold at FF
+     - +9.9 ps
+     - +9.7 ps
+   * - Slice, scan port in the functional mode
+     - -0.4 ps (1 failing)
+     - +35.7 ps
+   * - Slice, ``u_aligner`` and clock-gate enables
+     - +12.0, +12.1 ps
+     - +52.2, +83.1 ps
+   * - Slice, hold at FF
+     - +9.3 ps
+     - +2.9 ps (``scan_in[15]`` into a scan input)
+
+Sign-off gives the slice +34.8 ps of setup and +2.7 ps of hold, and the top
++14.5 ps and +9.8 ps. Flat timing over the hierarchy gives +15.1 ps and
++9.4 ps. SLVT is 1.2% of the slice's placed cells (0.2% in release 1.2)
+and 9.2% of the top's (4.7% in release 1.3), far inside the 28% cap. The
+slice's leakage at TT stays at 1.04 mW, and the top's own rises from 0.29 to
+0.31 mW. The top's power on the workload is 343.2 mW against 312.5 mW at
+1.0 GHz, nearly all of it the SRAMs at 4.4 mW each, and its static drop is
+2.067% on ``VDD`` and 2.046% on ``VSS`` of the 2.1% allowed. The M8 straps
+were not strengthened. With the slice's 0.584% and 0.563%, the hierarchy
+drops 2.651% and 2.609% of the 3%.
+
+The grade slice starts at 53.0% of the placeable area, 0.3 points over
+release 1.0's 52.7% and just past the floorplan check's one point around
+52%.
+The outline is release 1.0's, and synthesis for 909 ps holds 0.7% more
+cell area. This stands as an open item.

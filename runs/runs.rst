@@ -432,6 +432,72 @@ extraction.
      - 19,222 synthesized, 29,739 placed, 0 added, 9 spares used
      - 75.8% of the core, slices included
 
+   * - grade-baseline
+     - f2f145c
+     - both
+     - release 1.3's layouts (release 1.2 slice, release 1.3 top) timed at 909 ps on their sign-off parasitics, ``make grade-baseline``
+     - slice -0.4, top -64.9
+     - 
+     - +9.3, +9.9
+     - 
+     - 
+     - slice 1 and top 135 failing endpoints
+     - 
+   * - grade-a
+     - 060eab6 (working tree)
+     - both
+     - grade layouts, slice whole sign-off (all passed but record), top ``--only slack``; top synthesized against release 1.0's slice view by mistake
+     - slice +34.8, top +18.4
+     - 0
+     - slice +2.7
+     - none
+     - 0 router violations
+     - slice 26,756 placed
+     - slice 53.0% at the floorplan
+   * - grade-b
+     - 7ce559f without the ECO step (working tree)
+     - ``eca_top_1100``
+     - top synthesized against the grade slice's view, ``--only slack``: two ready crossings short
+     - -7.0
+     - -0.010
+     - +9.8
+     - none
+     - 0 router violations
+     - 
+     - 
+   * - grade-c
+     - 7ce559f
+     - ``eca_top_1100``
+     - routed ECO stage takes one of two delay cells out of the register tree's front, ``--only slack``
+     - +14.5
+     - 0
+     - +9.8
+     - none
+     - 0 router violations
+     - 31,690 placed
+     - 
+   * - release-1.4
+     - feb05ce
+     - ``eca_slice_1100``
+     - clean clone, ``make signoff-1.4`` with record: SIGNOFF PASS (29 checks), record added
+     - +34.8
+     - 0
+     - +2.7
+     - none
+     - 0 router violations
+     - 21,206 synthesized, 26,756 placed, 506 spares
+     - 53.0% at the floorplan
+   * - release-1.4
+     - feb05ce
+     - ``eca_top_1100``
+     - clean clone, grade top: SIGNOFF PASS (30 checks), record added; flat timing +15.1 / +9.4 ps
+     - +14.5
+     - 0
+     - +9.8
+     - none
+     - 0 router violations
+     - 19,142 synthesized, 31,690 placed
+     - 
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
 tree at dc573c3, where only the Makefile's default for the slice's timing
@@ -527,3 +593,7 @@ recorded in "Release 1.3: register change in metal on release 1.2's top",
 and the clean-clone run release-1.3 in "Release run of 1.3".
 Their OpenRCX figures are the stage's own timing on sign-off's kind of
 extraction.
+
+The runs grade-baseline, grade-a to grade-c of the 1.1 GHz grade are
+recorded in "Release 1.4: the 1.1 GHz grade", and the clean-clone run
+release-1.4 in "Release run of 1.4".

@@ -59,6 +59,55 @@ because of the 1,820 crossing buffers and 2,583 port buffers that the
 floorplan asks for, and 26% more logic of its own than the estimate.
 Nothing was added to reach a size.
 
+## Release 1.4: the 1.1 GHz grade
+
+Release 1.4 closes release 1.3's function with `clk` at 909 ps, in the same
+outline, signal and supply pins, slice places, port budgets (in ns) and
+bench. It is a layout of its own: the grade's RTL tree `rtl_1100/` (release
+1.3's sources, unchanged), its constraints `constraints/*_1100.sdc`, design
+files and sign-off configurations `signoff/eca_slice_1100.toml` and
+`signoff/eca_top_1100.toml` with the locked grade limits and `[frozen]`
+outline, ports and pins against release 1.2's slice and release 1.3's top.
+`make grade-layouts` runs the release flow again in `build/grade_1100/`
+with `flow/LEVEL/settings_1100.tcl`, and `make signoff-1.4` signs it off
+with its project checks. The plan's section The 1.1 GHz grade gives the
+starting table and the fix of each class, the integration notes' section of
+the same name what differs for the chip, and the run records "Release 1.4:
+the 1.1 GHz grade" and "Release run of 1.4" the runs.
+
+| Figure | Specification | 1.0 GHz grade (release 1.3) | 1.1 GHz grade | Run |
+|---|---|---|---|---|
+| Slice setup, hold | met at 909 ps | -0.4 ps, +9.3 ps at 909 ps (+90.6 at 1.0 ns) | +34.8 ps, +2.7 ps | release-1.4 |
+| Top setup, hold | met at 909 ps | -64.9 ps, +9.9 ps at 909 ps (+26.1 at 1.0 ns) | +14.5 ps, +9.8 ps | release-1.4 |
+| Flat timing | met | | +15.1 ps, +9.4 ps | release-1.4, `make flat-timing-1100` |
+| Failing endpoints at 909 ps, slice and top | 0 | 1 and 135 | 0 and 0 | `make grade-baseline`, `make grade-classes` |
+| Chunk period, sector-to-delta latency | 264, 10 cycles | 261, 8 | 261, 8 | release-1.4, bench |
+| Static IR drop, slice and top | 0.9% and 2.1%, 3% added | 0.670%, 1.886% (1.0% and 2.0% then) | 0.584%, 2.067% (`VDD`), 2.651% added | release-1.4, `make ir-sum-1100` |
+| Power on the workload | | 312.5 mW | 343.2 mW | release-1.4 |
+| Clock skew, level trees at SS | 5% of the period | slice 39.8 ps, top 14.1 ps | slice 40.5 ps, top 28.4 ps (45 ps allowed) | release-1.4, `make clock-trees-1100` |
+| Mean `clk` arrival at the top's port registers, SS / FF | | 336.2 / 202.6 ps | 331.0 / 199.6 ps | release-1.4 |
+| SLVT share of placed cells | at most 28% | slice 0.2%, top 4.7% | slice 1.2%, top 9.2% | `make cell-counts-1100` |
+| Placed cells, slice and top | | 26,315 and 29,739 | 26,756 and 31,690 | `make cell-counts-1100` |
+| Outline, pins, supply pins, slice places | unchanged | | 0 changes | release-1.4, `[frozen]`, `make supply-places-1100` |
+| Coverage, mutants (top) | 90%, 85% and 70% | 100% / 99.48%, 30/30 and 20/20 | 100% / 99.48%, 30/30 and 20/20 | release-1.4 |
+| Slice start utilization | 52% | 52.7% | 53.0%, open (see below) | `make check-floorplan-1100` |
+
+- Timing was closed by the layout at the new period alone, with one fix:
+  the top's ECO stage weighs the slices' clock again on the routed wires
+  and takes one of two delay cells out of the register tree's front, which
+  moved the worst ready crossing from -7.0 to +19.2 ps while the slices'
+  stream outputs kept +50.8 ps. No RTL change was needed.
+- Releases 1.0 to 1.3 rebuild byte for byte (`make release-unchanged`, ten
+  netlists and final DEFs against `tests/cases/release_outputs.sha256`).
+- None of the grade's 50 sign-off mutants landed in release 1.3's read-only
+  decode (`eca_ahb_slave.sv`, lines 96 to 98), so that decode is still
+  tested only by the bench's register test and its refusal on release
+  1.2's RTL.
+- Open: the grade slice starts at 53.0% of the placeable area against 52%
+  and the floorplan check's one point, because it keeps release 1.0's
+  outline and its synthesis for 909 ps holds 0.7% more cell area. It stands
+  in `tb/pending`, and `make signoff-1.4` fails on that check alone.
+
 ## Release 1.3
 
 Release 1.3 makes a write to a read-only register (ID, STATUS, DEFER_HWM and
