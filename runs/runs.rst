@@ -479,7 +479,7 @@ extraction.
    * - release-1.4
      - feb05ce
      - ``eca_slice_1100``
-     - clean clone, ``make signoff-1.4`` with record: SIGNOFF PASS (29 checks), record added
+     - clean clone, ``make signoff-1.4`` with record: SIGNOFF PASS (29 checks), record added, release run PASS (30 checks)
      - +34.8
      - 0
      - +2.7
@@ -490,7 +490,7 @@ extraction.
    * - release-1.4
      - feb05ce
      - ``eca_top_1100``
-     - clean clone, grade top: SIGNOFF PASS (30 checks), record added; flat timing +15.1 / +9.4 ps
+     - clean clone, grade top: SIGNOFF PASS (30 checks), record added, release run PASS (31 checks); flat timing +15.1 / +9.4 ps
      - +14.5
      - 0
      - +9.8

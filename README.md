@@ -12,6 +12,17 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 
 <img src="runs/eca_top_routed.png" width="400" alt="Routed top up to M6, supply mesh hidden: west column, 2x2 slice array, crossing buffers in the channels, port strips">
 
+Release 1.4 is a 1.1 GHz grade of release 1.3 in the same outline, pins
+and bench. On a clean clone of feb05ce, `make signoff-1.4` rebuilt releases
+1.0 to 1.3 byte for byte, laid the grade out again and gave SIGNOFF PASS at
+both grade levels (slice setup +34.8 ps, hold +2.7 ps; top +14.5 ps, +9.8
+ps at 909 ps), with 15 of the grade's 16 project checks passing; the
+sixteenth, the grade slice's start utilization of 53.0% against 52%, stands
+open (section Release 1.4 below). `signoff run --release` then passed on
+both grade levels (30 and 31 checks), and `make handoff-1100` built and
+read back both levels' views (run release-1.4, run record "Release run of
+1.4").
+
 Release 1.3 is signed off: on a clean clone of 0ed7ed2, `make signoff-1.3`
 rebuilt releases 1.0 to 1.2 byte for byte, made the register change of
 release 1.3 in metal on release 1.2's top (no cell added, removed, moved or
