@@ -664,8 +664,8 @@ between registers counts under the unit of its endpoint.
      - +12.0, +12.1
      - the CRC step, and the output gates' enables from the live readies
 
-No endpoint reaches an SRAM pin, and no hold check fails at FF (slice +9.3
-ps, top +9.9 ps). Both levels are otherwise met with the release's margins.
+No failing endpoint is an SRAM pin or a clock-gate enable, and no hold check
+fails at FF (slice +9.3 ps, top +9.9 ps).
 
 Fixes by class
 ~~~~~~~~~~~~~~
@@ -691,8 +691,9 @@ the cheapest fix first and judge it after placement and global routing.
   fast crossing buffers (``BUFx12f`` SLVT) within 3 um of each slice pin.
   The cheap part left is the slice's own path from the pin to its registers
   and gates, which its layout closes at 909 ps. If that is not enough, the
-  next step is a registered ready at the top's north strip (one more cycle
-  from ready to valid, which the two-beat skid absorbs), 150 ps or more.
+  next step is to take the output register's refill off the live readies,
+  150 ps or more. That moves the cycle in which a beat leaves after a ready
+  rises, so the skid and the interface specification would change with it.
 * Ports. ``cpl_ready`` drives the completion queue's pop and the issue
   queue's ``room``. The fix after sizing is a registered pop (``room``
   computed a cycle later, which only lowers throughput when an issue
