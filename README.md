@@ -319,6 +319,17 @@ To rebuild and hand off from a clean checkout:
   read-only decode. The new lines are covered, every read-only word is
   written, and the bench fails on release 1.2's RTL, which lacks the term
   (`make bench-eco2-refuses`), but no mutant of the decode itself was run.
+  The grade's draw of 50 put none there either.
+- Release 1.4: the grade slice starts at 53.0% of the placeable area against
+  52% and the floorplan check's one point, since it keeps release 1.0's
+  outline and its synthesis for 909 ps is 0.7% larger; it stands in
+  `tb/pending`. The grade slice's worst hold is +2.7 ps (a scan input with
+  no input delay), against +9.3 ps at 1.0 GHz, and the top's static drop
+  uses 2.067% of its 2.1%. The sign-off of releases 1.0, 1.1 and 1.3 was not
+  run again in run release-1.4; their netlists and DEFs are byte for byte
+  those of run release-1.3.
+- CI runs the grade's bench and early sign-off beside the release ones; on
+  a clean clone under the load of the release run it took 1,159 s.
 
 ## Layout
 
