@@ -58,6 +58,11 @@ Verdicts
    * - ``signoff run --release``, ``eca_top_1100``
      - SIGNOFF PASS, 31 checks with frozen, levels, goals and the record
      - 35 min 54 s
+   * - ``make signoff-1.2``
+     - ``eca_slice_spares`` SIGNOFF PASS (30 checks), ``eca_top_spares``
+       SIGNOFF PASS (31 checks), both records unchanged; all 8 project checks
+       of release 1.2 PASS, ``spare-margin`` among them
+     - 51 min 10 s
 
 The sign-off of the grade top, from the run's log::
 
@@ -128,7 +133,14 @@ fault there.
 Not run
 -------
 
-* The sign-off of releases 1.0, 1.1 and 1.3 was not run again. Their
-  netlists and final DEFs are byte for byte those of run release-1.3, where
-  every configuration passed.
+* ``spare-margin``, which release 1.3's run could not make, passed here
+  with the figures of the working tree: every slice register and every
+  ``hclk`` register of the top has room for one spare connection at 30 um,
+  and 99.0% of the top's 5,708 ``clk`` registers (99.5% at 20 um). Its worst
+  slacks equal sign-off's (90.6 and 26.1 ps).
+* The sign-off of the configurations of releases 1.0, 1.1 and 1.3
+  (``eca_slice``, ``eca_top``, ``eca_top_eco1``, ``eca_top_eco2``) was not
+  run again. Their netlists and final DEFs are byte for byte those of run
+  release-1.3, where every configuration passed, and ``eca_slice_spares``,
+  the slice of release 1.3, passed here.
 * CI took 1,159 s on the clone under the load of this run.

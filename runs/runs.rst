@@ -490,7 +490,7 @@ extraction.
    * - release-1.4
      - feb05ce
      - ``eca_top_1100``
-     - clean clone, grade top: SIGNOFF PASS (30 checks), record added, release run PASS (31 checks); flat timing +15.1 / +9.4 ps
+     - clean clone, grade top: SIGNOFF PASS (30 checks), record added, release run PASS (31 checks); flat timing +15.1 / +9.4 ps; then ``make signoff-1.2`` on the same clone: both release 1.2 levels PASS, records unchanged, spare-margin PASS
      - +14.5
      - 0
      - +9.8

@@ -325,9 +325,10 @@ To rebuild and hand off from a clean checkout:
   outline and its synthesis for 909 ps is 0.7% larger; it stands in
   `tb/pending`. The grade slice's worst hold is +2.7 ps (a scan input with
   no input delay), against +9.3 ps at 1.0 GHz, and the top's static drop
-  uses 2.067% of its 2.1%. The sign-off of releases 1.0, 1.1 and 1.3 was not
-  run again in run release-1.4; their netlists and DEFs are byte for byte
-  those of run release-1.3.
+  uses 2.067% of its 2.1%. Run release-1.4 signed off release 1.2 again
+  (both levels PASS, records unchanged, all its project checks, `spare-margin`
+  among them), but not the other configurations of releases 1.0, 1.1 and
+  1.3; their netlists and DEFs are byte for byte those of run release-1.3.
 - CI runs the grade's bench and early sign-off beside the release ones; on
   a clean clone under the load of the release run it took 1,159 s.
 
