@@ -2,6 +2,7 @@
 module eca_buffer_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         pin_rst_n,   // raw reset pin, read by the checks alone
   // WRITE, PERFORMED NEXT CYCLE
@@ -34,6 +35,9 @@ module eca_buffer_bank (
   logic       next_enable;
   logic       next_write;
   logic [7:0] next_address;
+  logic       checks_on;
+  logic       read_not_taken;
+  logic [7:0] read_not_taken_address;
 
   // PORT SCHEDULE
   // A held read repeats its address, because the SRAM output is unknown after a cycle without a read,
@@ -70,31 +74,47 @@ module eca_buffer_bank (
   assign port_beat    = port_address[4:0];
 
   // MACROS
+  // From a random start the synchronized reset is unknown for two cycles,
+  // so the checks also wait for the pin to be released.
+  assign checks_on = rst_n && pin_rst_n;
+
   eca_sram u_low (
-    .clk        (clk),
-    .enable     (port_enable),
-    .write      (port_write),
-    .address    (port_address),
-    .write_data (write_data[63:0]),
-    .read_data  (read_data[63:0])
+    .clk          (clk),
+    .clock_enable (port_enable),
+    .test_enable  (scan_en),
+    .check_enable (checks_on),
+    .enable       (port_enable),
+    .write        (port_write),
+    .address      (port_address),
+    .write_data   (write_data[63:0]),
+    .read_data    (read_data[63:0])
   );
 
   eca_sram u_high (
-    .clk        (clk),
-    .enable     (port_enable),
-    .write      (port_write),
-    .address    (port_address),
-    .write_data (write_data[127:64]),
-    .read_data  (read_data[127:64])
+    .clk          (clk),
+    .clock_enable (port_enable),
+    .test_enable  (scan_en),
+    .check_enable (checks_on),
+    .enable       (port_enable),
+    .write        (port_write),
+    .address      (port_address),
+    .write_data   (write_data[127:64]),
+    .read_data    (read_data[127:64])
   );
 
   // CHECKS
   always_ff @(posedge clk) begin
-    // From a random start the synchronized reset is unknown for two cycles,
-    // so the checks also wait for the pin to be released.
-    if (rst_n && pin_rst_n) begin
+    read_not_taken         <= checks_on && held_read && !read_advance;
+    read_not_taken_address <= port_address;
+    if (checks_on) begin
       assert (!(write_request && read_advance && read_request))
         else $error("bank: write and read scheduled for the same cycle");
+    end
+    // A gated macro keeps its output without an edge, so a held read that
+    // was dropped would still show the right data. It must be repeated.
+    if (checks_on && read_not_taken) begin
+      assert (port_enable && !port_write && port_address == read_not_taken_address)
+        else $error("bank: a read that was not taken is not repeated");
     end
   end
 

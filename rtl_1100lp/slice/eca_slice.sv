@@ -253,6 +253,7 @@ module eca_slice
     eca_buffer_bank u_old_bank (
       .clk           (clk),
       .rst_n         (reset_n),
+      .scan_en       (scan_en),
       .pin_rst_n     (rst_n),
       .write_request (old_write_request[b]),
       .write_address (old_write_address),
@@ -269,6 +270,7 @@ module eca_slice
     eca_buffer_bank u_new_bank (
       .clk           (clk),
       .rst_n         (reset_n),
+      .scan_en       (scan_en),
       .pin_rst_n     (rst_n),
       .write_request (new_write_request[b]),
       .write_address (new_write_address),
