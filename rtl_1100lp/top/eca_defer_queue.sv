@@ -5,6 +5,7 @@ module eca_defer_queue
   input  logic                  clk,
   input  logic                  reset_n_sync,
   input  logic                  scan_en,
+  input  logic                  pin_rst_n,    // raw reset pin, read by the checks alone
 
   // PUSH FROM A LOOKUP HIT
   input  logic                  push,
@@ -37,6 +38,8 @@ module eca_defer_queue
   logic                    drain;
   logic                    read_valid;
   logic                    sram_enable;
+  logic                    sram_clock_enable;
+  logic                    checks_on;
   logic [7:0]              sram_address;
   logic [127:0]            sram_write_data;
   logic [127:0]            sram_read_data;
@@ -58,22 +61,33 @@ module eca_defer_queue
   assign sram_address = prefetch ? read_pointer[7:0] : write_pointer[7:0];
   assign sram_write_data = 128'(buffer_word);
 
+  // The macros are clocked only while the queue holds a descriptor, which
+  // the occupancy register counts ahead of every access.
+  assign sram_clock_enable = occupancy != '0;
+  assign checks_on = !reset && pin_rst_n;
+
   eca_sram u_sram_low (
-    .clk        (clk),
-    .enable     (sram_enable),
-    .write      (drain),
-    .address    (sram_address),
-    .write_data (sram_write_data[63:0]),
-    .read_data  (sram_read_data[63:0])
+    .clk          (clk),
+    .clock_enable (sram_clock_enable),
+    .test_enable  (scan_en),
+    .check_enable (checks_on),
+    .enable       (sram_enable),
+    .write        (drain),
+    .address      (sram_address),
+    .write_data   (sram_write_data[63:0]),
+    .read_data    (sram_read_data[63:0])
   );
 
   eca_sram u_sram_high (
-    .clk        (clk),
-    .enable     (sram_enable),
-    .write      (drain),
-    .address    (sram_address),
-    .write_data (sram_write_data[127:64]),
-    .read_data  (sram_read_data[127:64])
+    .clk          (clk),
+    .clock_enable (sram_clock_enable),
+    .test_enable  (scan_en),
+    .check_enable (checks_on),
+    .enable       (sram_enable),
+    .write        (drain),
+    .address      (sram_address),
+    .write_data   (sram_write_data[127:64]),
+    .read_data    (sram_read_data[127:64])
   );
 
   // PUSH BUFFER

@@ -212,6 +212,7 @@ module eca_top
     .clk          (clk),
     .reset_n_sync (core_reset_n),
     .scan_en      (scan_en),
+    .pin_rst_n    (rst_n),
     .push         (defer_push),
     .push_desc    (lookup_desc),
     .push_slice   (lookup_port),
