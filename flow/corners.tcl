@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set modes {func shift}
 set hold_margin 10          ;# ps, for the top's flat timing and extraction
 set sram_clock_pin clk
+set sram_gate_master ICGx5_ASAP7_75t_L  ;# an SRAM's own clock gate, as strong as its buffer
 
 proc read_corners_stage {stage} {
   foreach lib [concat $::slow_libs $::fast_libs $::macro_libs] {

@@ -10,6 +10,9 @@ if {[info exists ::env(BLOCK_SLOW_LIBS)]} {
 }
 set setup_margin 0          ;# ps, over the constraints' uncertainty
 set hold_margin  0
+if {[info exists eco_hold_margin]} {
+  set hold_margin $eco_hold_margin
+}
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }

@@ -32,8 +32,24 @@ set clock_port clk
 set slice_clock_pin clk
 set srams [instances_of $sram_master]
 set slices [instances_of $slice_master]
+set sram_gates {}
 foreach inst $srams {
-  [$inst findITerm $sram_clock_pin] disconnect
+  set pin [$inst findITerm $sram_clock_pin]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne ""} {
+    # An SRAM behind a clock gate of its own keeps it, and the gate takes
+    # the place of the SRAM's buffer.
+    [$pin getNet] setSigType CLOCK
+    [$gate findITerm CLK] disconnect
+    dict set sram_gates [$inst getName] $gate
+  } else {
+    $pin disconnect
+  }
 }
 foreach inst $slices {
   [$inst findITerm $slice_clock_pin] disconnect
@@ -112,17 +128,29 @@ foreach inst $srams {
       set nearest_gap $gap
     }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
   set feed [input_net $nearest]
   set parent [driver_of $feed]
   if {$parent ne ""} {
     set feed [input_net $parent]
   }
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
+  if {[dict exists $sram_gates [$inst getName]]} {
+    # The gate takes about 30 ps longer than a buffer, so it is fed a
+    # level higher still.
+    set parent [driver_of $feed]
+    if {$parent ne ""} {
+      set feed [input_net $parent]
+    }
+    set buffer [dict get $sram_gates [$inst getName]]
+    $buffer swapMaster [[ord::get_db] findMaster $sram_gate_master]
+    [$buffer findITerm CLK] connect $feed
+  } else {
+    set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+  }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "SRAM clock: %s on %s, fed from %s, nearest leaf %s %.1f um away" \
