@@ -538,11 +538,11 @@ release-outputs-list:
 # The views of both grade levels, built and read back as release 1.3's are,
 # in a folder of their own.
 GRADE_HANDOFF := HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_WORK_DIR=$(GRADE_DIR)/handoff_work \
-  HANDOFF_SDC_SUFFIX=_$(GRADE) HANDOFF_SLICE_FINAL=$(GRADE_SLICE)/15_final HANDOFF_SLICE_GDS=$(GRADE_SLICE)/eca_slice.gds \
+  HANDOFF_SDC_SUFFIX=_$(GRADE_CLOCK) HANDOFF_SLICE_FINAL=$(GRADE_SLICE)/15_final HANDOFF_SLICE_GDS=$(GRADE_SLICE)/eca_slice.gds \
   HANDOFF_SLICE_VIEW_DIR=$(GRADE_SLICE)/views HANDOFF_SLICE_RUN=eca_slice_$(GRADE) HANDOFF_TOP_FINAL=$(GRADE_TOP)/15_final \
   HANDOFF_TOP_GDS=$(GRADE_TOP)/eca_top.gds HANDOFF_TOP_RUN=eca_top_$(GRADE) \
   'HANDOFF_INVENTORIES=$(GRADE_SLICE)/eca_slice_spares.csv $(GRADE_TOP)/eca_top_spares.csv' \
-  'HANDOFF_RELEASE=release 1.4 (1.1 GHz grade of release 1.3)'
+  'HANDOFF_RELEASE=$(GRADE_RELEASE)'
 
 .PHONY: handoff-1100
 handoff-1100:
@@ -554,7 +554,7 @@ GRADE_PICTURES := $(GRADE_DIR)/pictures
 
 # $(1) level, $(2) layout folder, $(3) resolution
 define grade_picture
-$(GRADE_PICTURES)/$(1)_1100.png: $(2)/15_final.odb flow/image.tcl
+$(GRADE_PICTURES)/$(1)_$(GRADE).png: $(2)/15_final.odb flow/image.tcl
 	@mkdir -p $$(@D)
 	DESIGN_NAME=$(1) RESULTS_DIR=$(2) IMAGE_STAGE=15_final IMAGE_SUPPLY=0 BLOCK_LEFS=$(GRADE_SLICE)/views/eca_slice.lef \
 	  IMAGE_LAYERS="M1 M2 M3 M4 M5 M6" IMAGE_RESOLUTION=$(3) \
@@ -564,7 +564,7 @@ $(eval $(call grade_picture,eca_slice,$(GRADE_SLICE),0.3))
 $(eval $(call grade_picture,eca_top,$(GRADE_TOP),0.45))
 
 .PHONY: grade-pictures
-grade-pictures: $(GRADE_PICTURES)/eca_slice_1100.png $(GRADE_PICTURES)/eca_top_1100.png
+grade-pictures: $(GRADE_PICTURES)/eca_slice_$(GRADE).png $(GRADE_PICTURES)/eca_top_$(GRADE).png
 
 # TIMING BY ENDPOINT CLASS
 # Endpoints of each level at the grade's period on sign-off's parasitics,
@@ -578,7 +578,7 @@ GRADE_CLASSES := $(GRADE_CHECKS)/classes
 # $(1) folder, $(2) level, $(3) corner, $(4) netlist, $(5) sign-off run, $(6) further environment
 endpoint_classes = CLASS_LEVEL=$(2) CLASS_CORNER=$(3) CLASS_NETLIST=$(4) CLASS_DIR=$(1) \
   CLASS_SPEF=$(SIGNOFF_OUT)/$(5)/parasitics/$(3).spef CLASS_SLACK_MAX_PS=$(CLASS_SLACK_MAX_PS) \
-  SDC_FILE=constraints/$(2)_$(GRADE).sdc $(6) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) \
+  SDC_FILE=constraints/$(2)_$(GRADE_CLOCK).sdc $(6) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) \
   -exit scripts/endpoint_classes.tcl >$(1)/$(2)_$(3).log 2>&1 || { grep -v NULL $(1)/$(2)_$(3).log | tail -5; exit 1; }
 
 # $(1) folder, $(2) slice netlist, $(3) slice run, $(4) top netlist, $(5) top run, $(6) slice view folder
@@ -594,10 +594,10 @@ define class_tables
 endef
 
 .PHONY: grade-baseline grade-classes
-grade-baseline: scripts/endpoint_classes.tcl scripts/sta_libraries.tcl constraints/eca_slice_$(GRADE).sdc constraints/eca_top_$(GRADE).sdc
+grade-baseline: scripts/endpoint_classes.tcl scripts/sta_libraries.tcl constraints/eca_slice_$(GRADE_CLOCK).sdc constraints/eca_top_$(GRADE_CLOCK).sdc
 	$(call class_tables,$(BASELINE_CLASSES),$(SPARE_SLICE)/15_final.v,eca_slice_spares,$(ECO2_PNR)/15_final.v,eca_top_eco2,$(SPARE_SLICE)/views)
 
-grade-classes: scripts/endpoint_classes.tcl scripts/sta_libraries.tcl constraints/eca_slice_$(GRADE).sdc constraints/eca_top_$(GRADE).sdc
+grade-classes: scripts/endpoint_classes.tcl scripts/sta_libraries.tcl constraints/eca_slice_$(GRADE_CLOCK).sdc constraints/eca_top_$(GRADE_CLOCK).sdc
 	$(call class_tables,$(GRADE_CLASSES),$(GRADE_SLICE)/15_final.v,eca_slice_$(GRADE),$(GRADE_TOP)/15_final.v,eca_top_$(GRADE),$(GRADE_SLICE)/views)
 
 # PROJECT CHECKS OF THE GRADE
@@ -620,14 +620,14 @@ check-floorplan-1100:
 
 flat-timing-1100:
 	TOP_RUN=eca_top_$(GRADE) SLICE_RUN=eca_slice_$(GRADE) $(MAKE) --no-print-directory flat-timing \
-	  TOP_LAYOUT_DIR=$(GRADE_TOP) SLICE_LAYOUT_DIR=$(GRADE_SLICE) CHECKS_DIR=$(GRADE_CHECKS) FLAT_SDC=constraints/eca_top_$(GRADE).sdc
+	  TOP_LAYOUT_DIR=$(GRADE_TOP) SLICE_LAYOUT_DIR=$(GRADE_SLICE) CHECKS_DIR=$(GRADE_CHECKS) FLAT_SDC=constraints/eca_top_$(GRADE_CLOCK).sdc
 
 check-noc-1100:
 	$(MAKE) --no-print-directory check-noc TOP_LAYOUT_DIR=$(GRADE_TOP) CHECKS_DIR=$(GRADE_CHECKS)
 
 # $(1) level, $(2) layout folder
 grade_clock_tree = CLOCK_LEVEL=$(1) CLOCK_LAYOUT_DIR=$(2) CLOCK_SKEW_LIMIT_PS=$(GRADE_SKEW_LIMIT_PS) \
-  SDC_FILE=constraints/$(1)_$(GRADE).sdc SLICE_LEF=$(GRADE_SLICE)/views/eca_slice.lef \
+  SDC_FILE=constraints/$(1)_$(GRADE_CLOCK).sdc SLICE_LEF=$(GRADE_SLICE)/views/eca_slice.lef \
   SLICE_SLOW_LIB=$(GRADE_SLICE)/views/eca_slice_SS.lib PORT_DRIVERS=0 \
   openroad -exit scripts/clock_tree.tcl >$(GRADE_CHECKS)/clock_tree_$(1).log 2>&1; \
   status=$$?; grep '^clock tree' $(GRADE_CHECKS)/clock_tree_$(1).log || tail -5 $(GRADE_CHECKS)/clock_tree_$(1).log; \
@@ -666,3 +666,61 @@ ir-sum-1100: scripts/ir_sum.py
 ir-sum-1100-refuses: scripts/ir_sum.py
 	$(call ir_sum,1.0) >$(GRADE_CHECKS)/ir_sum_refused.txt; test $$? -eq 1
 	grep -E '^FAIL IR of slice and top: [12] of 2 rails over 1.0 %' $(GRADE_CHECKS)/ir_sum_refused.txt
+
+# RELEASE 1.5: LOW-POWER REVISION OF THE GRADE
+# The grade's rules run again with GRADE=1100lp, on its own RTL tree and
+# design files, in build/grade_1100lp, with the grade's constraints.
+LP := 1100lp
+LP_VARIABLES := GRADE=$(LP) GRADE_CLOCK=$(GRADE_CLOCK) 'GRADE_RELEASE=release 1.5 (low-power revision of the 1.1 GHz grade)'
+lp_make = $(MAKE) --no-print-directory $(LP_VARIABLES)
+LP_DIR := build/grade_$(LP)
+
+.PHONY: lp-layouts lp-handoff lp-pictures
+lp-layouts:
+	$(lp_make) grade-layouts
+
+lp-handoff:
+	$(lp_make) handoff-1100
+
+lp-pictures:
+	$(lp_make) grade-pictures
+
+# The grade's checks, each on the revision's layouts and sign-off runs.
+LP_GRADE_CHECKS := grade-classes supply-places-1100 supply-places-1100-refuses flat-timing-1100 scan-shift-1100 \
+  xcheck-1100 clock-trees-1100 check-noc-1100 check-floorplan-1100 spare-reach-1100 cell-counts-1100 ir-sum-1100 \
+  ir-sum-1100-refuses
+.PHONY: $(addprefix lp-,$(LP_GRADE_CHECKS))
+$(addprefix lp-,$(LP_GRADE_CHECKS)): lp-%:
+	$(lp_make) $*
+
+# GATED SRAM CHECKS
+# Each assertion of the gated SRAMs must trip in the bench on a faulty copy
+# of the bank: one whose macros lose the clock edge of every write, and
+# one that drops ce_in while a read is held, which a gated macro would
+# otherwise hide because it keeps its output.
+LP_REFUSE_DIR := $(LP_DIR)/refuses
+LP_BANK := rtl_1100lp/slice/eca_buffer_bank.sv
+LP_BENCH = $(ECO2_SRC)/tb/cell_models.sv $(ECO2_SRC)/tb/eca_ref_pkg.sv $(ECO2_SRC)/tb/eca_tb.sv
+LP_EDGE_FAULT := s/\.clock_enable (port_enable),/.clock_enable (port_enable \& ~port_write),/
+LP_HELD_FAULT := s/^  assign holding_enable  = write_request | held_read;/  assign holding_enable  = write_request;/
+
+# $(1) fault name, $(2) sed expression
+define lp_fault_bench
+$(LP_REFUSE_DIR)/$(1)/Veca_tb: $(LP_BANK) $(call design_files,eca_top_$(LP)) | eco2-src
+	@mkdir -p $$(@D)
+	sed -e '$(2)' $(LP_BANK) >$$(@D)/$$(notdir $(LP_BANK))
+	! cmp -s $(LP_BANK) $$(@D)/$$(notdir $(LP_BANK))
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module eca_tb -Mdir $$(@D) $$(patsubst $(LP_BANK),$$(@D)/$$(notdir $(LP_BANK)),$(call design_files,eca_top_$(LP))) \
+	  $(LP_BENCH) >$$(@D).log 2>&1 || { tail -20 $$(@D).log; exit 1; }
+endef
+$(eval $(call lp_fault_bench,lost_edge,$(LP_EDGE_FAULT)))
+$(eval $(call lp_fault_bench,dropped_read,$(LP_HELD_FAULT)))
+
+.PHONY: sram-gate-refuses
+sram-gate-refuses: $(LP_REFUSE_DIR)/lost_edge/Veca_tb $(LP_REFUSE_DIR)/dropped_read/Veca_tb
+	$(LP_REFUSE_DIR)/lost_edge/Veca_tb +test=workload +period_ns=0.909 >$(LP_REFUSE_DIR)/lost_edge.log 2>&1 || true
+	grep -m1 'sram: an access cycle lost its clock edge' $(LP_REFUSE_DIR)/lost_edge.log
+	$(LP_REFUSE_DIR)/dropped_read/Veca_tb +test=backpressure,done_credit +period_ns=0.909 >$(LP_REFUSE_DIR)/dropped_read.log 2>&1 || true
+	grep -m1 'bank: a read that was not taken is not repeated' $(LP_REFUSE_DIR)/dropped_read.log
+	@echo "sram-gate-refuses: both faulty banks refused"
