@@ -1,5 +1,7 @@
 // Single-port 256x64 SRAM behind one wrapper, clocked only in cycles that may access it.
-module eca_sram (
+module eca_sram #(
+  parameter bit ACCESS_EDGES_ONLY = 1'b1  // clock_enable is enable itself
+) (
   input  logic        clk,
   input  logic        clock_enable,  // high in every cycle with enable high
   input  logic        test_enable,
@@ -33,12 +35,14 @@ module eca_sram (
   );
 
   // CHECKS
-  // Every edge of clk with enable high must reach the macro. The gated edges
-  // toggle a flag in their own domain, which is compared a cycle later. The
-  // flag leaves an unknown start on its first edge, for the four-state runs.
+  // Every edge of clk with enable high must reach the macro, and where the
+  // gate follows enable, no other edge may. The gated edges toggle a flag in
+  // their own domain, which is compared a cycle later. The flag leaves an
+  // unknown start on its first edge, for the four-state runs.
   logic gated_parity;
   logic gated_parity_seen;
   logic enable_seen;
+  logic idle_seen;
 
   always_ff @(posedge gated_clk) begin
     gated_parity <= gated_parity !== 1'b1;
@@ -47,9 +51,14 @@ module eca_sram (
   always_ff @(posedge clk) begin
     gated_parity_seen <= gated_parity;
     enable_seen       <= enable && !test_enable && check_enable;
+    idle_seen         <= !enable && !test_enable && check_enable;
     if (enable_seen && check_enable) begin
       assert (gated_parity !== gated_parity_seen)
         else $error("sram: an access cycle lost its clock edge");
+    end
+    if (ACCESS_EDGES_ONLY && idle_seen && check_enable) begin
+      assert (gated_parity === gated_parity_seen)
+        else $error("sram: a cycle without access reached the macro");
     end
   end
 

@@ -66,7 +66,9 @@ module eca_defer_queue
   assign sram_clock_enable = occupancy != '0;
   assign checks_on = !reset && pin_rst_n;
 
-  eca_sram u_sram_low (
+  eca_sram #(
+    .ACCESS_EDGES_ONLY (1'b0)
+  ) u_sram_low (
     .clk          (clk),
     .clock_enable (sram_clock_enable),
     .test_enable  (scan_en),
@@ -78,7 +80,9 @@ module eca_defer_queue
     .read_data    (sram_read_data[63:0])
   );
 
-  eca_sram u_sram_high (
+  eca_sram #(
+    .ACCESS_EDGES_ONLY (1'b0)
+  ) u_sram_high (
     .clk          (clk),
     .clock_enable (sram_clock_enable),
     .test_enable  (scan_en),
