@@ -72,7 +72,7 @@ checks:
 # has a folder of its own.
 CI_DIR := build/ci
 
-.PHONY: bench bench-eco1 bench-eco2 bench-1100 early-slice early-top ci-1100
+.PHONY: bench bench-eco1 bench-eco2 bench-1100 bench-1100lp early-slice early-top ci-1100 ci-1100lp
 
 bench:
 	$(SIGNOFF) run signoff/eca_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
@@ -87,6 +87,9 @@ bench-eco2: eco2-src
 bench-1100: eco2-src
 	$(SIGNOFF) run signoff/eca_top_1100.toml --only lock,design,bench --out $(CI_DIR)/bench_1100
 
+bench-1100lp: eco2-src
+	$(SIGNOFF) run signoff/eca_top_1100lp.toml --only lock,design,bench --out $(CI_DIR)/bench_1100lp
+
 # A grade runs these under its own design name.
 early-slice: $(PNR_DIR)/eca_slice/9_check_placed.odb
 	$(SIGNOFF) run signoff/$(SLICE_DESIGN).toml --early $(PNR_DIR)/eca_slice/8_place.def --out $(CI_DIR)/early_$(SLICE_DESIGN)
@@ -99,6 +102,10 @@ early-top: $(TOP_NETLIST)
 ci-1100:
 	$(grade_make) synth-slice place-slice early-slice views-slice spares-slice synth-top early-top
 
+# The newest revision of the grade is the one that CI follows.
+ci-1100lp:
+	$(MAKE) --no-print-directory GRADE=1100lp GRADE_CLOCK=1100 ci-1100
+
 # CONTINUOUS INTEGRATION
 # The benches and mutants run beside the flow; all must pass. The platform
 # copy and the patched sources are made first, because several of the jobs
@@ -109,8 +116,8 @@ ci:
 	$(MAKE) bench >$(CI_DIR)/bench.log 2>&1 & bench_pid=$$!; \
 	$(MAKE) bench-eco1 >$(CI_DIR)/bench_eco1.log 2>&1 & eco_pid=$$!; \
 	$(MAKE) bench-eco2 >$(CI_DIR)/bench_eco2.log 2>&1 & eco2_pid=$$!; \
-	$(MAKE) bench-1100 >$(CI_DIR)/bench_1100.log 2>&1 & grade_bench_pid=$$!; \
-	$(MAKE) ci-1100 >$(CI_DIR)/flow_1100.log 2>&1 & grade_pid=$$!; \
+	$(MAKE) bench-1100lp >$(CI_DIR)/bench_1100lp.log 2>&1 & grade_bench_pid=$$!; \
+	$(MAKE) ci-1100lp >$(CI_DIR)/flow_1100lp.log 2>&1 & grade_pid=$$!; \
 	$(MAKE) checks platform synth-slice place-slice check-placed-refuses check-floorplan check-floorplan-refuses \
 	  equiv-slice equiv-refuses early-slice views-slice synth-top early-top check-withdrawn; flow_status=$$?; \
 	wait $$bench_pid; bench_status=$$?; \
@@ -121,8 +128,8 @@ ci:
 	tail -40 $(CI_DIR)/bench.log; \
 	tail -20 $(CI_DIR)/bench_eco1.log; \
 	tail -20 $(CI_DIR)/bench_eco2.log; \
-	tail -20 $(CI_DIR)/bench_1100.log; \
-	tail -20 $(CI_DIR)/flow_1100.log; \
+	tail -20 $(CI_DIR)/bench_1100lp.log; \
+	tail -20 $(CI_DIR)/flow_1100lp.log; \
 	echo "flow $$flow_status, bench $$bench_status, ECO benches $$eco_status $$eco2_status, grade bench $$grade_bench_status, grade flow $$grade_status"; \
 	test $$flow_status -eq 0 -a $$bench_status -eq 0 -a $$eco_status -eq 0 -a $$eco2_status -eq 0 \
 	  -a $$grade_bench_status -eq 0 -a $$grade_status -eq 0
@@ -695,13 +702,15 @@ $(addprefix lp-,$(LP_GRADE_CHECKS)): lp-%:
 
 # GATED SRAM CHECKS
 # Each assertion of the gated SRAMs must trip in the bench on a faulty copy
-# of the bank: one whose macros lose the clock edge of every write, and
-# one that drops ce_in while a read is held, which a gated macro would
-# otherwise hide because it keeps its output.
+# of the bank: one whose macros lose the clock edge of every write, one
+# whose macros are clocked in every cycle, and one that drops ce_in while a
+# read is held, which a gated macro would otherwise hide because it keeps
+# its output.
 LP_REFUSE_DIR := $(LP_DIR)/refuses
 LP_BANK := rtl_1100lp/slice/eca_buffer_bank.sv
 LP_BENCH = $(ECO2_SRC)/tb/cell_models.sv $(ECO2_SRC)/tb/eca_ref_pkg.sv $(ECO2_SRC)/tb/eca_tb.sv
 LP_EDGE_FAULT := s/\.clock_enable (port_enable),/.clock_enable (port_enable \& ~port_write),/
+LP_FREE_FAULT := s/\.clock_enable (port_enable),/.clock_enable (1),/
 LP_HELD_FAULT := s/^  assign holding_enable  = write_request | held_read;/  assign holding_enable  = write_request;/
 
 # $(1) fault name, $(2) sed expression
@@ -715,12 +724,15 @@ $(LP_REFUSE_DIR)/$(1)/Veca_tb: $(LP_BANK) $(call design_files,eca_top_$(LP)) | e
 	  $(LP_BENCH) >$$(@D).log 2>&1 || { tail -20 $$(@D).log; exit 1; }
 endef
 $(eval $(call lp_fault_bench,lost_edge,$(LP_EDGE_FAULT)))
+$(eval $(call lp_fault_bench,free_clock,$(LP_FREE_FAULT)))
 $(eval $(call lp_fault_bench,dropped_read,$(LP_HELD_FAULT)))
 
 .PHONY: sram-gate-refuses
-sram-gate-refuses: $(LP_REFUSE_DIR)/lost_edge/Veca_tb $(LP_REFUSE_DIR)/dropped_read/Veca_tb
+sram-gate-refuses: $(addprefix $(LP_REFUSE_DIR)/,lost_edge/Veca_tb free_clock/Veca_tb dropped_read/Veca_tb)
 	$(LP_REFUSE_DIR)/lost_edge/Veca_tb +test=workload +period_ns=0.909 >$(LP_REFUSE_DIR)/lost_edge.log 2>&1 || true
 	grep -m1 'sram: an access cycle lost its clock edge' $(LP_REFUSE_DIR)/lost_edge.log
+	$(LP_REFUSE_DIR)/free_clock/Veca_tb +test=workload +period_ns=0.909 >$(LP_REFUSE_DIR)/free_clock.log 2>&1 || true
+	grep -m1 'sram: a cycle without access reached the macro' $(LP_REFUSE_DIR)/free_clock.log
 	$(LP_REFUSE_DIR)/dropped_read/Veca_tb +test=backpressure,done_credit +period_ns=0.909 >$(LP_REFUSE_DIR)/dropped_read.log 2>&1 || true
 	grep -m1 'bank: a read that was not taken is not repeated' $(LP_REFUSE_DIR)/dropped_read.log
-	@echo "sram-gate-refuses: both faulty banks refused"
+	@echo "sram-gate-refuses: all three faulty banks refused"
