@@ -3,6 +3,9 @@
 # the north strip. The port strips hold buffers only, so their clusters
 # stand farther apart. The channels between the slices stay plain.
 set spare_pitch       24.0   ;# um, between rows, from the reach in the plan
+if {[info exists spare_row_pitch]} {
+  set spare_pitch $spare_row_pitch
+}
 set spare_column_pitch 30.0  ;# um, across the column
 set spare_strip_pitch 140.0  ;# um, along the north and south strips
 
