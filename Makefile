@@ -744,3 +744,29 @@ sram-gate-refuses: $(addprefix $(LP_REFUSE_DIR)/,lost_edge/Veca_tb free_clock/Ve
 	$(LP_REFUSE_DIR)/dropped_read/Veca_tb +test=backpressure,done_credit +period_ns=0.909 >$(LP_REFUSE_DIR)/dropped_read.log 2>&1 || true
 	grep -m1 'bank: a read that was not taken is not repeated' $(LP_REFUSE_DIR)/dropped_read.log
 	@echo "sram-gate-refuses: all three faulty banks refused"
+
+# STEADY-STATE POWER
+# One chunk period (261 cycles) of the steady stream, beside the workload's
+# figure, for release 1.4's grade slice and its low-power revision. It is an
+# analysis only, from two power runs that end at the window's edges; sign-off
+# measures the whole workload run.
+POWER_WINDOW := --from-ns 3400 --to-ns 3637.25
+POWER_WINDOW_DIR := build/power_window
+
+.PHONY: power-window
+power-window: scripts/power_window.py
+	python3 scripts/power_window.py --config signoff/eca_slice_1100.toml $(POWER_WINDOW) --out $(POWER_WINDOW_DIR)/eca_slice_1100
+	python3 scripts/power_window.py --config signoff/eca_slice_1100lp.toml $(POWER_WINDOW) --out $(POWER_WINDOW_DIR)/eca_slice_1100lp
+
+# POWER BY CLASS
+# The sign-off power of one configuration, broken down by class, for
+# example make power-breakdown POWER_CONFIG=eca_top_1100.
+POWER_CONFIG ?= eca_slice_1100lp
+POWER_LEVEL = $(if $(findstring slice,$(POWER_CONFIG)),eca_slice,eca_top)
+POWER_BREAKDOWN_DIR := build/power_breakdown
+
+.PHONY: power-breakdown
+power-breakdown: scripts/power_breakdown.py
+	$(SIGNOFF) run signoff/$(POWER_CONFIG).toml --only power --out $(POWER_BREAKDOWN_DIR)/$(POWER_CONFIG)
+	python3 scripts/power_breakdown.py --run $(POWER_BREAKDOWN_DIR)/$(POWER_CONFIG) --level $(POWER_LEVEL) \
+	  --netlist $(POWER_BREAKDOWN_DIR)/$(POWER_CONFIG)/layout/final.v | tee $(POWER_BREAKDOWN_DIR)/$(POWER_CONFIG).txt
