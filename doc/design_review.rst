@@ -21,6 +21,12 @@ Release 1.1 changes only the error counters, as an ECO on the released top
 (E1 rows). It was not reviewed by outside reviewers. E1-1 was found while
 the ECO was written, by working the reset through the new logic.
 
+Release 1.5 lowers the 1.1 GHz grade's power (PR rows). Its goals were
+reviewed against release 1.4's figures, the SRAM's Liberty view, the RTL of
+the chunk buffers and deferred queue, the workload test and how sign-off
+measures power, before any power breakdown was on record. The fixes follow
+the breakdown that the plan gives in section Power recovery on the grade.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -249,3 +255,66 @@ the ECO was written, by working the reset through the new logic.
        included (sign-off configuration ``eca_top_eco1``, check ``equiv``).
        The ECO's extra bench runs on the RTL only, so it cannot see a fault
        of the ECO's own cells.
+   * - PR-1
+     - A gated SRAM clock alone does not reach the slice's goal. Each slice
+       SRAM is enabled for about 4,096 of about 4,600 workload cycles (98% in
+       the steady state), so the gate saves about 2.5 of the 3.6 mW needed,
+       most of it at the workload's start and end.
+     - Serious
+     - The breakdown was measured first. ce_in is high for 83.8% of the
+       workload, and the gated clocks gave 3.83 mW a slice. The SRAM data
+       pins draw nothing in the measurement (0.35 mW for data pins and
+       output nets of all eight SRAMs), so holding the write data of a bank
+       that is not written was not taken. The steady-state figure is given
+       beside the workload's.
+     - Breakdown tables in the plan and the run record "Release 1.5: power
+       recovery on the grade", and sign-off's ``goals`` check on
+       ``power_mw``
+   * - PR-2
+     - Power could be met by changing the measurement: a later window
+       (``to_ns``), another corner or workload run, an SRAM view whose clock
+       power depends on ``ce_in``, or a fixed ``macro_mw`` for the slice at
+       the top.
+     - Serious
+     - None of these is set. The configurations take mode, corner, workload
+       run and start from the locked limits, the kit's SRAM Liberty, and
+       each slice at the top with its own run's power. ``workload_ns`` is
+       recorded.
+     - Sign-off's ``lock`` and ``record`` checks, and the power notes of the
+       run record beside release 1.4's
+   * - PR-3
+     - The top counts about 1.4 mW twice: each slice output pin carries its
+       4 fF port load in the slice's run, and its real net at the top is
+       charged to the slice instance again.
+     - Minor
+     - Shown as a row of its own in the breakdown and taken as no margin.
+       The top's power run charges the slices' instances and the nets they
+       drive nothing (0.000 mW), so only the slices' own 4 fF loads count
+       them.
+     - Breakdown table of the top
+   * - PR-4
+     - A clock gate in front of the SRAMs can break timing and hold. A
+       two-drive gate into one bank's two clock pins gives 132 ps and a
+       270 ps slew at SS, and balancing the tree instead raises the slice's
+       insertion, which the +2.7 ps hold on ``scan_in[15]`` and the
+       top-slice crossings cannot absorb. The deferred queue's ``ce_in`` is
+       combinational.
+     - Serious
+     - Each SRAM has a gate of its own, sized up to ICGx5 in place of the
+       SRAM's buffer and fed two tree levels above the nearest leaf, so the
+       register tree is built as before. The deferred queue's gates open
+       from its occupancy register. The routed ECO keeps 10 ps of hold,
+       which mended ``scan_in[15]``, and the top's ECO weighs the crossings
+       again on each new slice view.
+     - Sign-off's ``slack``, ``electrical`` and ``clocks`` checks at both
+       levels, and ``make lp-flat-timing-1100``
+   * - PR-5
+     - A gated SRAM hides a broken held read from the bench, because both
+       SRAM models corrupt the output only on an edge with ``ce_in`` low.
+     - Minor
+     - The bank asserts that a read the pipeline did not take is repeated
+       next cycle with ``ce_in`` high, ``we_in`` low and the same address.
+       The wrapper asserts that no access loses its edge and, in the banks,
+       that no other cycle gets one.
+     - The assertions in every bench run, and ``make sram-gate-refuses``,
+       in which three faulty banks trip them

@@ -762,7 +762,9 @@ Sign-off gives the slice +34.8 ps of setup and +2.7 ps of hold, and the top
 and 9.2% of the top's (4.7% in release 1.3), far inside the 28% cap. The
 slice's leakage at TT stays at 1.04 mW, and the top's own rises from 0.29 to
 0.31 mW. The top's power on the workload is 343.2 mW against 312.5 mW at
-1.0 GHz, nearly all of it the SRAMs at 4.4 mW each, and its static drop is
+1.0 GHz. The 34 SRAMs' fixed 4.4 mW each make 149.6 mW of it and their
+clock pins 100.5 mW, the four slices' standard cells 73.4 mW and the top's
+own 13.9 mW (section Power recovery on the grade). Its static drop is
 2.067% on ``VDD`` and 2.046% on ``VSS`` of the 2.1% allowed. The M8 straps
 were not strengthened. With the slice's 0.584% and 0.563%, the hierarchy
 drops 2.651% and 2.609% of the 3%.
@@ -772,3 +774,219 @@ release 1.0's 52.7% and just past the floorplan check's one point around
 52%.
 The outline is release 1.0's, and synthesis for 909 ps holds 0.7% more
 cell area. This stands as an open item.
+
+Power recovery on the grade
+---------------------------
+
+Release 1.5 is a low-power revision of the 1.1 GHz grade. On the workload
+a slice may draw 75.0 mW and the whole block, slices and SRAMs included,
+326.0 mW, against release 1.4's 78.58 and 343.17 mW. Function, registers,
+every cycle figure at the ports, the 909 ps clock, the bench, the outline,
+signal and supply pins, slice places and port budgets are release 1.4's.
+Power is measured as in every release: the functional mode at TT, over the
+whole workload run (``test=workload``, 4,446.8 ns) from 0 ns, with each
+SRAM at the kit's Liberty view plus 4.4 mW, and each slice at the top
+counted with its own run's power.
+
+The revision has its own RTL tree (``rtl_1100lp``), design files and
+sign-off configurations (``eca_slice_1100lp``, ``eca_top_1100lp``), and
+keeps the grade's constraints. ``make lp-layouts`` runs the grade's flow
+in ``build/grade_1100lp`` with ``flow/LEVEL/settings_1100lp.tcl``.
+
+Starting point
+~~~~~~~~~~~~~~
+
+The power runs of release 1.4's layouts, broken down by
+``scripts/power_breakdown.py``, give these classes. The top's own run
+counts its standard cells and its two SRAMs; the four slices come on top
+with 78.58 mW each.
+
+.. list-table:: Release 1.4 on the workload at TT (mW)
+   :header-rows: 1
+
+   * - Class
+     - Slice
+     - Top, own
+     - Block
+   * - SRAMs, fixed 4.4 mW each
+     - 35.20
+     - 8.80
+     - 149.60
+   * - SRAM clock pins
+     - 23.65
+     - 5.91
+     - 100.50
+   * - SRAM data pins and output nets
+     - 0.35
+     - 0.00
+     - 1.39
+   * - SRAM leakage
+     - 1.03
+     - 0.26
+     - 4.38
+   * - Clock tree buffers and gates
+     - 2.36
+     - 1.62
+     - 11.06
+   * - Registers
+     - 7.76
+     - 2.65
+     - 33.68
+   * - Hold buffers
+     - 0.99
+     - 1.15
+     - 5.13
+   * - Port buffers
+     - 0.63
+     - 1.06
+     - 3.56
+   * - Stream repeaters between edge pins and slices
+     - 
+     - 5.25
+     - 5.25
+   * - Logic (delta array, aligner, output stage, merge, tracker, deferred
+       queue and the rest)
+     - 6.61
+     - 2.15
+     - 28.61
+   * - Total
+     - 78.58
+     - 28.84
+     - 343.17
+
+The SRAM's view charges 1.345 pJ on each clock edge and nothing on its
+data pins that the power analysis counts, so an SRAM draws 2.96 mW at
+1.1 GHz whatever it does, and write data that reaches a bank that is not
+written costs only the wire. The eight slice SRAMs have ``ce_in`` high for
+83.8% of the workload and the deferred queue's two for none of it, because
+the workload's keys never conflict. In the steady state a bank is enabled
+for 256 of the 261 cycles of a chunk (98%), so nearly all of a gated
+clock's saving comes from the workload's first and last chunks. The
+steady-state figures over one chunk period (``make power-window``) are
+given beside the workload's in the result.
+
+The top's run gives the slice instances, and the nets that they drive, no
+power at all, so nothing is counted twice there (design review PR-3). Each
+slice's own run charges 4 fF on each of its output pins.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+.. list-table:: Fixes weighed, with the estimate from the starting point
+   :header-rows: 1
+
+   * - Class
+     - Fix
+     - Estimate
+     - Cost
+     - Taken
+   * - Slice SRAM clock pins (23.65 mW)
+     - A clock gate for each SRAM in its wrapper, opened by the bank's
+       registered port enable, which is ``ce_in``
+     - -3.8 mW a slice (16.2% of the edges)
+     - Eight ICGx5 in place of the SRAM buffers, fed a tree level higher,
+       so the register tree is built as before
+     - Yes
+   * - Deferred queue SRAM clock pins (5.91 mW)
+     - The same gate, opened while the occupancy register counts a
+       descriptor, which covers every cycle with ``ce_in`` high
+     - -5.9 mW
+     - A nine-input OR from the occupancy register into two gates
+     - Yes
+   * - Write data into banks that are not written
+     - Hold each bank's inputs, by a data register per bank or gates in
+       front of its pins
+     - under -0.2 mW (net switching of one branch)
+     - 256 to 512 cells a slice, 8 to 16 um2 more at the start
+     - No
+   * - Registers left free by the workload
+     - Clock gates on the remaining free-running groups
+     - under -0.3 mW (the wide groups are gated already, and the workload
+       is idle for 16% of its cycles)
+     - Gates, enables near the ready inputs
+     - No
+   * - Clock tree
+     - Fewer or smaller buffers
+     - about -0.3 mW
+     - Skew and port-register latency that the crossings rest on
+     - No
+   * - Sizing and Vt
+     - Power recovery by the repair on global routes
+     - Leakage of the standard cells is 0.01 mW at TT; the trial on the
+       slice gave back its sizing and added 919 hold buffers
+     - Hold buffers
+     - No
+   * - Hold buffers (0.99 mW a slice)
+     - Hold cells with more delay for their power
+     - not measured
+     - Flow change at every hold repair
+     - No
+
+The slice's thin hold was mended first, at its cause. ``scan_in[15]``
+enters with no input delay into a scan input, and routing had taken 7 ps of
+the 10 ps that the clock-tree stage left, while the routed ECO repaired hold
+only to zero. The ECO now keeps the same 10 ps on the revision's slice
+(``eco_hold_margin``).
+
+Result
+~~~~~~
+
+Sign-off of the revision (run lp-signoff-1) gives both levels SIGNOFF PASS
+with the power goals met.
+
+.. list-table:: Release 1.4 against release 1.5 (sign-off on the workload)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Slice power (standard cells)
+     - 78.58 mW (18.36)
+     - 74.69 mW (18.31)
+   * - Slice SRAM clock pins
+     - 23.65 mW
+     - 19.82 mW
+   * - Slice over one steady chunk period
+     - 80.84 mW
+     - 80.34 mW
+   * - Top's own power (standard cells)
+     - 28.84 mW (13.87)
+     - 22.26 mW (13.20)
+   * - Block power
+     - 343.17 mW
+     - 321.01 mW
+   * - Slice setup at SS, hold at FF
+     - +34.8 ps, +2.7 ps
+     - +34.0 ps, +10.3 ps
+   * - Top setup at SS, hold at FF
+     - +14.5 ps, +9.8 ps
+     - +34.4 ps, +10.4 ps
+   * - Flat timing, setup and hold
+     - +15.1 ps, +9.4 ps
+     - +12.4 ps, +10.3 ps
+   * - Placed cells, SLVT share
+     - slice 26,756, 1.2%; top 31,690, 9.2%
+     - slice 26,770, 1.6%; top 29,984, 7.3%
+   * - Static drop, ``VDD`` and ``VSS``
+     - slice 0.584%, 0.563%; top 2.067%, 2.046%
+     - slice 0.548%, 0.498%; top 1.965% and 1.945%
+   * - Start utilization of the slice
+     - 53.0%
+     - 53.0%
+
+The slices save 3.83 mW each on their SRAM clock pins and the top 5.91 mW
+on the deferred queue's, so the block draws 22.16 mW less. The SRAMs'
+fixed share (149.6 mW) is untouched and is now 46.6% of the block.
+
+The slice still starts at 53.0% of the placeable area (53.04%, against
+52% +-1 point). The cause is the sector CRC. At 909 ps synthesis maps its
+XOR trees with two-input gates in place of full adders (+43.5 um2 of
+XNOR2, -38.8 um2 of FA against release 1.0), because by its estimate of
+the layout the CRC update misses by up to 25 ps, from the write admission
+(``g_bank[0].u_new_bank.port_enable``) through the aligner's ``move`` to
+``u_aligner.u_crc.state``. In synthesis trials (not committed), the same
+netlist with those endpoints relaxed came to 3,200 um2 (52.3%), and at
+1.0 GHz to 3,226 um2 (52.8%). A clock-gated CRC state, tried to take
+``move`` out of the data path, left the area at 3,242 um2 and made the
+estimate worse (-83.7 ps). The layout meets the CRC paths with margin, so
+the cost is area alone. The item stays open.

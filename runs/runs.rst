@@ -498,6 +498,73 @@ extraction.
      - 0 router violations
      - 19,142 synthesized, 31,690 placed
      - 
+   * - lp-base-slice, lp-base-top
+     - 77ae645 (release 1.4's build)
+     - both
+     - sign-off power of release 1.4's grade, ``signoff run --only power``, broken down by class: slice 78.58 mW (SRAM clock pins 23.65), top's own 28.84 mW (deferred queue SRAM clocks 5.91)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-a
+     - 47c774d (working tree)
+     - ``eca_slice_1100lp``
+     - gated SRAM clocks with the RTL's ICGx2 in place of each SRAM's buffer, ``--only power``: 75.23 mW, SRAMs clocked 55 ps late, +650 hold buffers
+     - +21.0 (flow)
+     - 
+     - +9.5 (flow)
+     - 
+     - 
+     - 
+     - 
+   * - lp-b
+     - 542ca10
+     - both
+     - gates sized to ICGx5 and fed a tree level higher, ECO hold margin 10 ps, ``--only power``: slice 74.69 mW, top's own 22.26 mW
+     - slice +34.0 (flow), top +13.1 (flow)
+     - 
+     - slice +10.3, top +10.8 (flow)
+     - 
+     - 
+     - 
+     - 53.0% at the floorplan
+   * - lp-c
+     - 1583148
+     - ``eca_top_1100lp``
+     - west-column spare rows at 20 um: 30 clusters, worst register 28.5 um from a whole cluster (30.5 um before)
+     - +13.1 (flow)
+     - 
+     - +10.8 (flow)
+     - 
+     - 
+     - 660 spares
+     - 
+   * - lp-signoff-1
+     - ebd939d (working tree, record)
+     - ``eca_slice_1100lp``
+     - SIGNOFF PASS (29 checks), 74.69 mW of 75.0, IR 0.548% / 0.498%
+     - +34.0
+     - 0
+     - +10.3
+     - none
+     - 0 router violations
+     - 21,207 synthesized, 26,770 placed, 528 spares
+     - 53.0% at the floorplan
+   * - lp-signoff-1
+     - ebd939d (working tree, record)
+     - ``eca_top_1100lp``
+     - SIGNOFF PASS (30 checks), 321.01 mW of 326.0, IR 1.965% / 1.945%; flat timing +12.4 / +10.3 ps
+     - +34.4
+     - 0
+     - +10.4
+     - none
+     - 0 router violations
+     - 19,091 synthesized, 29,984 placed, 660 spares
+     - 
+
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
 tree at dc573c3, where only the Makefile's default for the slice's timing
@@ -597,3 +664,7 @@ extraction.
 The runs grade-baseline, grade-a to grade-c of the 1.1 GHz grade are
 recorded in "Release 1.4: the 1.1 GHz grade", and the clean-clone run
 release-1.4 in "Release run of 1.4".
+
+The runs lp-base-slice, lp-base-top, lp-a to lp-c and lp-signoff-1 of the
+grade's low-power revision are recorded in "Release 1.5: power recovery on
+the grade", and the clean-clone run release-1.5 in "Release run of 1.5".
