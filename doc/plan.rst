@@ -885,13 +885,16 @@ Fixes by class
        registered port enable, which is ``ce_in``
      - -3.8 mW a slice (16.2% of the edges)
      - Eight ICGx5 in place of the SRAM buffers, fed a tree level higher,
-       so the register tree is built as before
+       so the register tree is built as before. Slice setup +34.8 to
+       +34.0 ps, hold at FF +2.7 to +10.3 ps (with the ECO's margin), no
+       change of the synthesized area at 0.01%
      - Yes
    * - Deferred queue SRAM clock pins (5.91 mW)
      - The same gate, opened while the occupancy register counts a
        descriptor, which covers every cycle with ``ce_in`` high
      - -5.9 mW
-     - A nine-input OR from the occupancy register into two gates
+     - A nine-input OR from the occupancy register into two gates. Top
+       setup +14.5 to +34.4 ps and hold +9.8 to +10.4 ps on its new layout
      - Yes
    * - Write data into banks that are not written
      - Hold each bank's inputs, by a data register per bank or gates in
@@ -918,8 +921,19 @@ Fixes by class
      - No
    * - Hold buffers (0.99 mW a slice)
      - Hold cells with more delay for their power
-     - not measured
+     - not measured (the trial's repair also put them on ports)
      - Flow change at every hold repair
+     - No
+   * - Switching of the busiest nets (8.2 mW a slice)
+     - Power-aware placement
+     - under -0.5 mW, as the wide buses run between units whose places
+       the floorplan fixes
+     - Timing-driven placement traded away
+     - No
+   * - Stream repeaters of the top (5.25 mW)
+     - Fewer or weaker repeaters
+     - under -1 mW
+     - The 400 and 500 ps stream budgets across the slice rows
      - No
 
 The slice's thin hold was mended first, at its cause. ``scan_in[15]``
