@@ -1002,5 +1002,11 @@ the layout the CRC update misses by up to 25 ps, from the write admission
 netlist with those endpoints relaxed came to 3,200 um2 (52.3%), and at
 1.0 GHz to 3,226 um2 (52.8%). A clock-gated CRC state, tried to take
 ``move`` out of the data path, left the area at 3,242 um2 and made the
-estimate worse (-83.7 ps). The layout meets the CRC paths with margin, so
-the cost is area alone. The item stays open.
+estimate worse (-83.7 ps). A register of its own for each bank's reading
+flag, which takes two gates off the write admission, gave 3,228 um2
+(52.8%) in one trial and 3,267 um2 once an assertion beside it was added,
+with the estimate's worst path moving from -40 to +47 ps. At this clock,
+edits that leave the logic alone move the synthesized area by about 1%, so
+the slice stands on the band's edge within synthesis's own spread. The
+layout meets the CRC paths with margin, so the cost is area alone. The item
+stays open.
