@@ -977,7 +977,7 @@ with the power goals met.
      - +34.4 ps, +10.4 ps
    * - Flat timing, setup and hold
      - +15.1 ps, +9.4 ps
-     - +12.4 ps, +10.3 ps
+     - +13.3 ps, +10.3 ps (run release-1.5)
    * - Placed cells, SLVT share
      - slice 26,756, 1.2%; top 31,690, 9.2%
      - slice 26,770, 1.6%; top 29,984, 7.3%

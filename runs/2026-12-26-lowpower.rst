@@ -125,7 +125,9 @@ Both levels passed on commit ebd939d's layouts (working tree, with
 
 The slice's one mutant survivor is the known one in the aligner's write
 admission (``eca_sector_aligner.sv`` line 137). The grade's project checks
-on these layouts: ``make lp-flat-timing-1100`` +12.4 ps and +10.3 ps,
+on these layouts: ``make lp-flat-timing-1100`` +12.4 ps and +10.3 ps (the
+top from the flow's extraction here, +13.3 ps on sign-off's in run
+release-1.5),
 ``lp-ir-sum-1100`` 2.513% and 2.443% of 3% (and its refusal at 1%),
 ``lp-supply-places-1100`` and its refusals, ``lp-scan-shift-1100``,
 ``lp-xcheck-1100``, ``lp-clock-trees-1100``, ``lp-check-noc-1100``,
@@ -165,7 +167,7 @@ Before and after
      - +34.4, +10.4 ps
    * - Flat timing, setup and hold
      - +15.1, +9.4 ps
-     - +12.4, +10.3 ps
+     - +13.3, +10.3 ps (release-1.5)
    * - Mean ``clk`` arrival at the port registers, SS
      - slice 193.4, top 331.0 ps
      - slice 198.9, top 313.1 ps

@@ -556,7 +556,7 @@ extraction.
    * - lp-signoff-1
      - ebd939d (working tree, record)
      - ``eca_top_1100lp``
-     - SIGNOFF PASS (30 checks), 321.01 mW of 326.0, IR 1.965% / 1.945%; flat timing +12.4 / +10.3 ps
+     - SIGNOFF PASS (30 checks), 321.01 mW of 326.0, IR 1.965% / 1.945%; flat timing +12.4 / +10.3 ps (top on the flow's extraction)
      - +34.4
      - 0
      - +10.4
