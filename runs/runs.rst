@@ -564,6 +564,28 @@ extraction.
      - 0 router violations
      - 19,091 synthesized, 29,984 placed, 660 spares
      - 
+   * - release-1.5
+     - ebd939d
+     - ``eca_slice_1100lp``
+     - clean clone, ``make signoff-1.5`` with the release bars: SIGNOFF PASS (30 checks, record equal to lp-signoff-1's); releases 1.0 to 1.4 rebuilt byte for byte
+     - +34.0
+     - 0
+     - +10.3
+     - none
+     - 0 router violations
+     - 21,207 synthesized, 26,770 placed, 528 spares
+     - 53.0% at the floorplan
+   * - release-1.5
+     - ebd939d
+     - ``eca_top_1100lp``
+     - clean clone, release bars: SIGNOFF PASS (31 checks), 321.01 mW; flat timing +13.3 / +10.3 ps; ``make lp-handoff``: 68 views a level, manifests naming ebd939d, read-back equal to sign-off
+     - +34.4
+     - 0
+     - +10.4
+     - none
+     - 0 router violations
+     - 19,091 synthesized, 29,984 placed, 660 spares
+     - 
 
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working

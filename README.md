@@ -12,6 +12,19 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 
 <img src="runs/eca_top_routed.png" width="400" alt="Routed top up to M6, supply mesh hidden: west column, 2x2 slice array, crossing buffers in the channels, port strips">
 
+Release 1.5 is a low-power revision of the 1.1 GHz grade, with the same
+function, clock, bench, outline and pins. It draws 321.01 mW on the
+workload against 326.0 mW allowed (release 1.4: 343.17 mW), each slice
+74.69 mW against 75.0 mW, and both levels give SIGNOFF PASS (run
+lp-signoff-1). On a clean clone of ebd939d, `make signoff-1.5
+SIGNOFF_FLAGS=--release` rebuilt releases 1.0 to 1.4 byte for byte, gave
+SIGNOFF PASS on both levels with the release bars (30 and 31 checks,
+figures equal to the recorded ones) and passed 15 of release 1.5's 16
+project checks; the sixteenth, the slice's start utilization of 53.0%
+against 52%, stands open as in release 1.4. `make lp-handoff` then built
+and read back both levels' views, whose manifests name ebd939d itself (run
+release-1.5, run record "Release run of 1.5").
+
 Release 1.4 is a 1.1 GHz grade of release 1.3 in the same outline, pins
 and bench. On a clean clone of feb05ce, `make signoff-1.4` rebuilt releases
 1.0 to 1.3 byte for byte, laid the grade out again and gave SIGNOFF PASS at
@@ -69,6 +82,65 @@ the specification's estimate: the slice is 4% under it, and the top is over
 because of the 1,820 crossing buffers and 2,583 port buffers that the
 floorplan asks for, and 26% more logic of its own than the estimate.
 Nothing was added to reach a size.
+
+## Release 1.5: power recovery on the 1.1 GHz grade
+
+Release 1.5 gates the clock of every SRAM, which draws 1.345 pJ on each
+clock edge whatever it does. In the slices each SRAM's gate follows its
+bank's registered port enable (`ce_in`), and in the top the deferred
+queue's gates open while its occupancy register counts a descriptor. The
+gate stands where each SRAM's clock buffer stood. Function, registers,
+cycle figures, the 909 ps clock, the bench, outline, signal and supply pins,
+slice places and port budgets are release 1.4's. It has its own RTL tree
+`rtl_1100lp/` (release 1.4's sources, then one commit per change), design
+files and configurations `signoff/eca_slice_1100lp.toml` and
+`signoff/eca_top_1100lp.toml` with the locked limits, and keeps the
+grade's constraints. `make lp-layouts` lays it out in `build/grade_1100lp/`
+with `flow/LEVEL/settings_1100lp.tcl`, `make signoff-1.5` signs it off with
+its project checks, and `make lp-handoff` writes its views. The plan's
+section Power recovery on the grade gives the breakdown by class and the
+fixes, the integration notes' section The low-power revision of the grade
+what differs for the chip, and the run records "Release 1.5: power
+recovery on the grade" and "Release run of 1.5" the runs.
+
+| Figure | Specification | Release 1.4 | Release 1.5 | Run |
+|---|---|---|---|---|
+| Block power on the workload | at most 326.0 mW | 343.17 mW | 321.01 mW | lp-signoff-1 |
+| Slice power on the workload | at most 75.0 mW | 78.58 mW | 74.69 mW | lp-signoff-1 |
+| Slice SRAM clock pins, top's own power | | 23.65 mW, 28.84 mW | 19.82 mW, 22.26 mW | lp-base-slice, lp-base-top, lp-signoff-1 |
+| Slice over one steady chunk period | | 80.84 mW | 80.34 mW | `make power-window` |
+| Slice setup, hold | met at 909 ps | +34.8 ps, +2.7 ps | +34.0 ps, +10.3 ps | lp-signoff-1 |
+| Top setup, hold | met at 909 ps | +14.5 ps, +9.8 ps | +34.4 ps, +10.4 ps | lp-signoff-1 |
+| Flat timing | met | +15.1 ps, +9.4 ps | +13.3 ps, +10.3 ps | release-1.5, `make lp-flat-timing-1100` |
+| Chunk period, sector-to-delta latency | 264, 10 cycles | 261, 8 | 261, 8 | lp-signoff-1, bench |
+| Static IR drop, slice and top (`VDD`) | 0.9% and 2.1%, 3% added | 0.584%, 2.067%, 2.651% | 0.548%, 1.965%, 2.513% | lp-signoff-1, `make lp-ir-sum-1100` |
+| Mean `clk` arrival at the port registers, SS | | slice 193.4 ps, top 331.0 ps | slice 198.9 ps, top 313.1 ps | lp-signoff-1 |
+| Placed cells and SLVT share | at most 28% SLVT | slice 26,756 (1.2%), top 31,690 (9.2%) | slice 26,770 (1.6%), top 29,984 (7.3%) | `make lp-cell-counts-1100` |
+| Outline, pins, supply pins, slice places | unchanged | | 0 changes | lp-signoff-1, `[frozen]`, `make lp-supply-places-1100` |
+| Spare reach, slice and top | 30 um | 27.2 um, 28.6 um | 26.8 um, 28.5 um | `make lp-spare-reach-1100` |
+| Slice start utilization | 52% +-1 point | 53.0% | 53.0%, open (see below) | `make lp-check-floorplan-1100` |
+
+- The gated clocks save 3.83 mW a slice and 5.91 mW in the top's deferred
+  queue. In the steady state a bank is enabled in 256 of 261 cycles, so
+  most of the saving comes from the workload's first and last chunks.
+- The SRAM wrapper asserts that no access loses its clock edge and, in
+  the banks, that no other cycle gets one, and the bank that a read the
+  pipeline did not take is repeated. `make sram-gate-refuses` builds the
+  bench on three faulty banks, and each trips its assertion.
+- The slice's thin hold of release 1.4 (+2.7 ps on `scan_in[15]`) was
+  mended at its cause: the routed ECO now keeps the same 10 ps of hold as
+  the clock-tree stage.
+- Releases 1.0 to 1.4 rebuild byte for byte (`make release-unchanged`,
+  sixteen netlists and final DEFs).
+- The record rows were committed before the release run, so that run wrote
+  none, its clone stayed clean and the hand-off manifests name ebd939d.
+  Release 1.4's manifests name `feb05ce-dirty`, because its run wrote the
+  rows into the clone before it built the views.
+- Open: the slice still starts at 53.0% (53.04%) of the placeable area.
+  The cause is the sector CRC, whose XOR trees synthesis maps with two-input
+  gates at 909 ps (3,200 um2, 52.3%, with those paths relaxed in a trial);
+  it stands in `tb/pending`, and `make signoff-1.5` fails on that check
+  alone.
 
 ## Release 1.4: the 1.1 GHz grade
 
@@ -329,13 +401,23 @@ To rebuild and hand off from a clean checkout:
   (both levels PASS, records unchanged, all its project checks, `spare-margin`
   among them), but not the other configurations of releases 1.0, 1.1 and
   1.3; their netlists and DEFs are byte for byte those of run release-1.3.
-- CI runs the grade's bench and early sign-off beside the release ones; on
-  a clean clone under the load of the release run it took 1,159 s.
+- Release 1.5: the slice starts at 53.0% of the placeable area, as release
+  1.4's did (section Release 1.5). The SRAM power rests on the kit's
+  Liberty view, which charges the clock pin and nothing on the data pins,
+  and the steady-state figure comes from two power runs that end at the
+  window's edges, not from sign-off. Release 1.5's run signs off its own
+  two configurations; those of releases 1.0 to 1.4 were not signed off
+  again (their netlists and DEFs are byte for byte those of run
+  release-1.4).
+- CI runs the bench and early sign-off of the grade's low-power revision
+  beside the release ones, in place of the grade's.
 
 ## Layout
 
 - `rtl/` holds the RTL (`common/` for the package and the wrappers of the
-  SRAM, clock gate and synchronizers, `slice/`, `top/`).
+  SRAM, clock gate and synchronizers, `slice/`, `top/`), `rtl_1100/` the
+  1.1 GHz grade's tree (release 1.4) and `rtl_1100lp/` its low-power
+  revision (release 1.5).
 - `tb/` holds the reference model and the self-checking testbench.
 - `model/` holds the Murphi models of the ordering protocol.
 - `constraints/` holds the SDC of each level, by mode (`SIGNOFF_MODE`).
@@ -377,6 +459,11 @@ levels and the project's own checks, each with its refusal on a bad input.
 - `make saturation-eco1 saturation-eco1-refuses` runs the saturation test of
   the counters on the patched RTL, and on release 1.0's RTL, where it must
   fail.
+- `make signoff-1.5` builds every release and signs off release 1.5 with
+  its project checks, `make lp-handoff` writes release 1.5's views, `make
+  power-breakdown POWER_CONFIG=NAME` breaks a configuration's sign-off
+  power down by class, and `make power-window` gives the slice's power over
+  one steady chunk period.
 - `make pictures` draws the layout pictures, `make model` runs the protocol
   models (outside CI, about 5 minutes), and `make sim` runs the bench alone.
 
