@@ -796,10 +796,10 @@ in ``build/grade_1100lp`` with ``flow/LEVEL/settings_1100lp.tcl``.
 Starting point
 ~~~~~~~~~~~~~~
 
-The power runs of release 1.4's layouts, broken down by
-``scripts/power_breakdown.py``, give these classes. The top's own run
-counts its standard cells and its two SRAMs; the four slices come on top
-with 78.58 mW each.
+The power runs of release 1.4's layouts (runs lp-base-slice and
+lp-base-top), broken down by ``scripts/power_breakdown.py``, give these
+classes. The top's own run counts its standard cells and its two SRAMs,
+and the four slices come on top with 78.58 mW each.
 
 .. list-table:: Release 1.4 on the workload at TT (mW)
    :header-rows: 1
