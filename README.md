@@ -410,7 +410,9 @@ To rebuild and hand off from a clean checkout:
   again (their netlists and DEFs are byte for byte those of run
   release-1.4).
 - CI runs the bench and early sign-off of the grade's low-power revision
-  beside the release ones, in place of the grade's.
+  beside the release ones, in place of the grade's. On a clean clone of
+  9b6fbe2 with the machine otherwise idle it took 989 s (1,110 s for
+  58906d0 beside the release run's layouts), close to the 20 minutes.
 
 ## Layout
 
