@@ -340,6 +340,7 @@ module eca_sector_aligner (
     .beat          (head_data),
     .start_full    ((phase == EVEN) & first_beat),
     .select_high   (phase == SHARED),
+    .select_low    ((phase == ODD) & (beat_index == 5'd31)),
     .update_full   (crc_update_full),
     .update_half   (crc_update_low | crc_start_high),
     .take_trailer  (crc_update_low),

@@ -5,7 +5,8 @@ module eca_sector_crc (
   // BEAT AT THE ALIGNER
   input  logic [127:0] beat,
   input  logic         start_full,       // the full beat starts a sector on a beat boundary
-  input  logic         select_high,      // the half beat is bytes 8 to 15 and starts a sector, else bytes 0 to 7
+  input  logic         select_high,      // the half beat is bytes 8 to 15 and starts a sector
+  input  logic         select_low,       // the half beat is bytes 0 to 7 and ends a sector
   input  logic         update_full,      // all 16 bytes belong to the sector
   input  logic         update_half,      // half of the beat belongs to the sector
   input  logic         take_trailer,     // bytes 8 to 11 hold the CRC of the sector that the half beat ends
@@ -15,62 +16,72 @@ module eca_sector_crc (
   output logic         trailer_match     // the CRC taken with the last half beat matches
 );
 
-  localparam logic [31:0] PRESET = 32'hFFFFFFFF;
+  localparam logic [31:0] PRESET         = 32'hFFFFFFFF;
+  localparam logic [31:0] POLY_REFLECTED = 32'h82F63B78;
 
-  logic [31:0] state;
-  logic [31:0] trailer;
+  // State that the zero-data step over the given bits takes to the given state.
+  function automatic logic [31:0] wind_back(input logic [31:0] crc, input int bits);
+    logic feedback;
+    for (int i = 0; i < bits; i++) begin
+      feedback = crc[31];
+      if (feedback) begin
+        crc = crc ^ POLY_REFLECTED;
+      end
+      crc = {crc[30:0], feedback};
+    end
+    return crc;
+  endfunction
 
-  logic [31:0] full_input;
-  logic [31:0] full_state_term;
-  logic [31:0] full_data_term;
+  localparam logic [31:0] PRESET_HIGH = wind_back(PRESET, 64);
 
-  logic [31:0] half_input;
-  logic [63:0] half_data;
-  logic [31:0] half_state_term;
-  logic [31:0] half_data_term;
+  logic [31:0]  state;
+  logic [31:0]  trailer;
 
-  // FULL BEAT
-  assign full_input = start_full ? PRESET : state;
+  logic [31:0]  step_input;
+  logic [127:0] step_data;
+  logic [31:0]  step_state_term;
+  logic [31:0]  step_data_term;
+  logic [31:0]  trailer_term;
+
+  // STEP
+  // The full-beat matrix also takes each half beat, with the other half at zero. Eight zero
+  // bytes ahead of the high half are undone by a wound-back preset; eight zero bytes after the
+  // low half are matched by stepping the trailer over the same zero bytes.
+  assign step_input = start_full ? PRESET : (select_high ? PRESET_HIGH : state);
+  assign step_data  = {beat[127:64] & {64{~select_low}}, beat[63:0] & {64{~select_high}}};
 
   eca_crc32c_step #(
     .DATA_BITS (128)
-  ) u_full (
-    .state      (full_input),
-    .data       (beat),
-    .state_term (full_state_term),
-    .data_term  (full_data_term)
+  ) u_step (
+    .state      (step_input),
+    .data       (step_data),
+    .state_term (step_state_term),
+    .data_term  (step_data_term)
   );
 
-  // HALF BEAT
-  // One half-beat matrix serves both ends of a sector that starts in the middle of a beat.
-  // The selects follow the parser phase alone, so that the late beat checks only gate the update.
-  assign half_input = select_high ? PRESET : state;
-  assign half_data  = select_high ? beat[127:64] : beat[63:0];
-
+  // TRAILER
   eca_crc32c_step #(
     .DATA_BITS (64)
-  ) u_half (
-    .state      (half_input),
-    .data       (half_data),
-    .state_term (half_state_term),
-    .data_term  (half_data_term)
+  ) u_trailer (
+    .state      (~beat[95:64]),
+    .data       (64'd0),
+    .state_term (trailer_term),
+    .data_term  ()
   );
 
   // RUNNING STATE
   always_ff @(posedge clk) begin
-    if (update_full) begin
-      state <= full_state_term ^ full_data_term;
-    end else if (update_half) begin
-      state <= half_state_term ^ half_data_term;
+    if (update_full || update_half) begin
+      state <= step_state_term ^ step_data_term;
     end
     if (take_trailer) begin
-      trailer <= beat[95:64];
+      trailer <= trailer_term;
     end
   end
 
   // COMPARE
   // The trailer holds the complemented CRC, least significant byte first.
   assign low_match     = (~state == beat[31:0]);
-  assign trailer_match = (~state == trailer);
+  assign trailer_match = (state == trailer);
 
 endmodule
