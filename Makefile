@@ -105,6 +105,7 @@ ci-1100:
 # The newest revision of the grade is the one that CI follows.
 ci-1100lp:
 	$(MAKE) --no-print-directory GRADE=1100lp GRADE_CLOCK=1100 ci-1100
+	$(MAKE) --no-print-directory crc-half-beats crc-half-beats-refuses
 
 # CONTINUOUS INTEGRATION
 # The benches and mutants run beside the flow; all must pass. The platform
@@ -425,7 +426,8 @@ CHECKS_1.3 := xcheck-eco2 scan-shift-eco2 flat-timing-eco2 check-noc-eco2 clock-
 CHECKS_1.4 := release-unchanged grade-classes supply-places-1100 supply-places-1100-refuses flat-timing-1100 \
   scan-shift-1100 xcheck-1100 clock-trees-1100 check-noc-1100 check-floorplan-1100 spare-reach-1100 cell-counts-1100 \
   check-withdrawn ir-sum-1100 ir-sum-1100-refuses
-CHECKS_1.5 = release-unchanged $(addprefix lp-,$(LP_GRADE_CHECKS)) check-withdrawn sram-gate-refuses
+CHECKS_1.5 = release-unchanged $(addprefix lp-,$(LP_GRADE_CHECKS)) check-withdrawn sram-gate-refuses \
+  crc-half-beats crc-half-beats-refuses
 # A top's levels check needs its slice's run on the same GDS, so each
 # release signs off the slice that it uses.
 CONFIGS_1.0 := eca_slice eca_top
@@ -734,6 +736,45 @@ endef
 $(eval $(call lp_fault_bench,lost_edge,$(LP_EDGE_FAULT)))
 $(eval $(call lp_fault_bench,free_clock,$(LP_FREE_FAULT)))
 $(eval $(call lp_fault_bench,dropped_read,$(LP_HELD_FAULT)))
+
+# SECTOR CRC CHECK
+# The revision's sector CRC must give release 1.4's verdicts and the serial
+# CRC's on every compare. Two faulty copies must fail: one that winds the
+# preset back by a bit too few, one that leaves the trailer uncomplemented.
+CRC_CHECK_DIR := $(LP_DIR)/crc_half_beats
+LP_CRC := rtl_1100lp/slice/eca_sector_crc.sv
+CRC_PRESET_FAULT := s/wind_back(PRESET, 64)/wind_back(PRESET, 63)/
+CRC_TRAILER_FAULT := s/(~beat\[95:64\])/(beat[95:64])/
+
+# $(1) copy name, $(2) sed expression
+define crc_check_bench
+$(CRC_CHECK_DIR)/$(1)/Vcrc_half_beats_check: $(LP_CRC) rtl_1100/slice/eca_sector_crc.sv rtl_1100lp/slice/eca_crc32c_step.sv \
+  tests/crc_half_beats/crc_half_beats_check.sv
+	@mkdir -p $$(@D)
+	sed -e 's/^module eca_sector_crc /module released_sector_crc /' rtl_1100/slice/eca_sector_crc.sv >$$(@D)/released_sector_crc.sv
+	sed -e '$(2)' $(LP_CRC) >$$(@D)/eca_sector_crc.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module crc_half_beats_check \
+	  -Mdir $$(@D) tests/crc_half_beats/crc_half_beats_check.sv $$(@D)/released_sector_crc.sv $$(@D)/eca_sector_crc.sv \
+	  rtl_1100lp/slice/eca_crc32c_step.sv >$$(@D).log 2>&1 || { tail -20 $$(@D).log; exit 1; }
+endef
+$(eval $(call crc_check_bench,revision,))
+$(eval $(call crc_check_bench,short_preset,$(CRC_PRESET_FAULT)))
+$(eval $(call crc_check_bench,plain_trailer,$(CRC_TRAILER_FAULT)))
+
+.PHONY: crc-half-beats crc-half-beats-refuses
+crc-half-beats: $(CRC_CHECK_DIR)/revision/Vcrc_half_beats_check
+	cmp -s $(LP_CRC) $(CRC_CHECK_DIR)/revision/eca_sector_crc.sv
+	$< >$(CRC_CHECK_DIR)/revision.txt 2>&1 || { tail -5 $(CRC_CHECK_DIR)/revision.txt; exit 1; }
+	grep -m1 'crc_half_beats: [0-9]* compares' $(CRC_CHECK_DIR)/revision.txt
+	grep -q '^crc_half_beats: PASSED' $(CRC_CHECK_DIR)/revision.txt
+
+crc-half-beats-refuses: $(addprefix $(CRC_CHECK_DIR)/,short_preset/Vcrc_half_beats_check plain_trailer/Vcrc_half_beats_check)
+	@for copy in short_preset plain_trailer; do \
+	  ! cmp -s $(LP_CRC) $(CRC_CHECK_DIR)/$$copy/eca_sector_crc.sv || { echo "crc-half-beats-refuses: $$copy is not faulty"; exit 1; }; \
+	  ! $(CRC_CHECK_DIR)/$$copy/Vcrc_half_beats_check >$(CRC_CHECK_DIR)/$$copy.txt 2>&1 || { echo "crc-half-beats-refuses: $$copy passed"; exit 1; }; \
+	  grep -m1 'crc_half_beats: FAILED' $(CRC_CHECK_DIR)/$$copy.txt || exit 1; \
+	done
+	@echo "crc-half-beats-refuses: both faulty copies refused"
 
 .PHONY: sram-gate-refuses
 sram-gate-refuses: $(addprefix $(LP_REFUSE_DIR)/,lost_edge/Veca_tb free_clock/Veca_tb dropped_read/Veca_tb)
