@@ -427,7 +427,7 @@ CHECKS_1.4 := release-unchanged grade-classes supply-places-1100 supply-places-1
   scan-shift-1100 xcheck-1100 clock-trees-1100 check-noc-1100 check-floorplan-1100 spare-reach-1100 cell-counts-1100 \
   check-withdrawn ir-sum-1100 ir-sum-1100-refuses
 CHECKS_1.5 = release-unchanged $(addprefix lp-,$(LP_GRADE_CHECKS)) check-withdrawn sram-gate-refuses \
-  crc-half-beats crc-half-beats-refuses
+  crc-half-beats crc-half-beats-refuses lp-equiv-slice-synth
 # A top's levels check needs its slice's run on the same GDS, so each
 # release signs off the slice that it uses.
 CONFIGS_1.0 := eca_slice eca_top
@@ -736,6 +736,14 @@ endef
 $(eval $(call lp_fault_bench,lost_edge,$(LP_EDGE_FAULT)))
 $(eval $(call lp_fault_bench,free_clock,$(LP_FREE_FAULT)))
 $(eval $(call lp_fault_bench,dropped_read,$(LP_HELD_FAULT)))
+
+# EQUIVALENCE OF THE REVISION'S SLICE
+# Sign-off's own compare leaves the CRC state to random runs, so the
+# synthesized slice is also proved against its RTL with the registers free.
+.PHONY: lp-equiv-slice-synth
+lp-equiv-slice-synth:
+	$(lp_make) EQUIV_DIR=$(LP_DIR)/equiv EQUIV_SLICE_RTL="$(call design_files,eca_slice_$(LP))" \
+	  SLICE_NETLIST=$(LP_DIR)/synth/eca_slice/eca_slice.v equiv-slice-synth
 
 # SECTOR CRC CHECK
 # The revision's sector CRC must give release 1.4's verdicts and the serial
