@@ -31,20 +31,20 @@ eca_slice_1100,timed_endpoints,21765
 eca_slice_1100,wire_length_um,219434
 eca_slice_1100lp,bench_chunk_cycles,261
 eca_slice_1100lp,bench_sector_latency,8
-eca_slice_1100lp,cell_area_um2,4091.67
+eca_slice_1100lp,cell_area_um2,4010.45
 eca_slice_1100lp,core_area_um2,13489.5
 eca_slice_1100lp,die_area_um2,13999.4
 eca_slice_1100lp,excepted_endpoints,4
 eca_slice_1100lp,exceptions,4
-eca_slice_1100lp,hold_slack_ns,0.01033
+eca_slice_1100lp,hold_slack_ns,0.010398
 eca_slice_1100lp,max_delays_ns,0.909
 eca_slice_1100lp,period_ns,0.909
-eca_slice_1100lp,power_mw,74.6889
-eca_slice_1100lp,setup_slack_ns,0.034013
-eca_slice_1100lp,stdcell_power_mw,18.305
-eca_slice_1100lp,synth_cells,21207
+eca_slice_1100lp,power_mw,74.3818
+eca_slice_1100lp,setup_slack_ns,0.035894
+eca_slice_1100lp,stdcell_power_mw,18.0066
+eca_slice_1100lp,synth_cells,20810
 eca_slice_1100lp,timed_endpoints,21781
-eca_slice_1100lp,wire_length_um,215490
+eca_slice_1100lp,wire_length_um,211526
 eca_slice_spares,bench_chunk_cycles,261
 eca_slice_spares,bench_sector_latency,8
 eca_slice_spares,cell_area_um2,4075.61
@@ -92,20 +92,20 @@ eca_top_1100,timed_endpoints,34226
 eca_top_1100,wire_length_um,535543
 eca_top_1100lp,bench_chunk_cycles,261
 eca_top_1100lp,bench_sector_latency,8
-eca_top_1100lp,cell_area_um2,4677.44
+eca_top_1100lp,cell_area_um2,4655.58
 eca_top_1100lp,core_area_um2,81939.5
 eca_top_1100lp,die_area_um2,83193.7
 eca_top_1100lp,excepted_endpoints,2200
 eca_top_1100lp,exceptions,10
-eca_top_1100lp,hold_slack_ns,0.010435
+eca_top_1100lp,hold_slack_ns,0.007577
 eca_top_1100lp,max_delays_ns,13.409
 eca_top_1100lp,period_ns,0.909
-eca_top_1100lp,power_mw,321.015
-eca_top_1100lp,setup_slack_ns,0.034362
-eca_top_1100lp,stdcell_power_mw,13.2015
-eca_top_1100lp,synth_cells,19091
+eca_top_1100lp,power_mw,319.904
+eca_top_1100lp,setup_slack_ns,0.02889
+eca_top_1100lp,stdcell_power_mw,13.3193
+eca_top_1100lp,synth_cells,19007
 eca_top_1100lp,timed_endpoints,34230
-eca_top_1100lp,wire_length_um,533127
+eca_top_1100lp,wire_length_um,534815
 eca_top_eco1,bench_chunk_cycles,261
 eca_top_eco1,bench_sector_latency,8
 eca_top_eco1,cell_area_um2,4565.57
