@@ -106,10 +106,10 @@ of 1.4"). The manifests name release 1.4 and the runs ``eca_slice_1100`` and
 The low-power revision of the grade
 -----------------------------------
 
-Release 1.5 is the 1.1 GHz grade with gated SRAM clocks, and it takes
-release 1.4's place in a 1.1 GHz part. It draws
-321.01 mW on the workload against release 1.4's 343.17 mW (326.0 mW
-allowed), a slice 74.69 mW against 78.58 mW. Function, registers, cycle
+Release 1.5 is the 1.1 GHz grade with gated SRAM clocks and a smaller
+sector CRC, and it takes release 1.4's place in a 1.1 GHz part. It draws
+319.90 mW on the workload against release 1.4's 343.17 mW (326.0 mW
+allowed), a slice 74.38 mW against 78.58 mW. Function, registers, cycle
 figures, the 909 ps clock, outline, signal and supply pins, slice places,
 port budgets, channels, NoC tracks, M8 and M9 straps and scan chains are
 release 1.4's, and ``make lp-supply-places-1100`` checks the supply pins
@@ -134,31 +134,34 @@ arrives 215 to 248 ps after the slice's clock pin at SS.
    * - Top, ``clk``
      - SS / TT / FF
      - 331.0 / 247.2 / 199.6 ps
-     - 313.1 / 234.8 / 190.2 ps
+     - 312.2 / 232.8 / 187.8 ps
    * - Top, ``hclk``
      - SS / TT / FF
      - 142.2 / 104.3 / 83.6 ps
-     - 155.4 / 112.9 / 89.6 ps
+     - 170.7 / 124.4 / 99.0 ps
    * - Slice, ``clk`` from its clock pin
      - SS / TT / FF
      - 193.4 / 139.8 / 110.4 ps
-     - 198.9 / 143.2 / 112.5 ps
+     - 197.2 / 142.7 / 113.0 ps
 
 The chip's interface registers must be clocked at these figures: ``clk``
-18 ps earlier at SS than for release 1.4 (9 ps at FF) and ``hclk`` 13 ps
-later (6 ps at FF). The top's clock-tree stage put no delay cell in front
+19 ps earlier at SS than for release 1.4 (12 ps at FF) and ``hclk`` 29 ps
+later (15 ps at FF). The top's clock-tree stage put no delay cell in front
 of the register tree this time, where release 1.4 kept one of two, and the
 routed ECO weighed the crossings on the new slice view and found none to
-take out (worst stream input into a slice +36.6 ps, output +13.2 ps on the
-flow's parasitics). The skew at the top's port registers is 8.1 ps at SS
-(45 ps allowed), and the slice's clock insertion grew by 5.5 ps at SS.
+take out (worst stream input into a slice +28.3 ps, output +16.5 ps on the
+flow's parasitics). The skew at the top's port registers is 7.4 ps at SS
+(45 ps allowed), and the slice's clock insertion grew by 3.8 ps at SS.
+These figures are those of run lp-signoff-2. Run lp-signoff-1, before the
+CRC change, had ``hclk`` at 155.4 ps at SS. The top was laid out again on
+the new slice views, and its ``hclk`` tree came out 15 ps longer.
 
 By class, the block's power on the workload is 149.6 mW of the SRAMs'
-fixed share, 79.3 mW on SRAM clock pins, 86.4 mW in the
+fixed share, 79.3 mW on SRAM clock pins, 85.3 mW in the
 standard cells of the slices and the top, and the rest in SRAM leakage and
 data pins (plan, section Power recovery on the grade). The static drop is
-1.965% and 1.945% in the top (2.1% allowed) and 0.548% and 0.498% in a slice (0.9%
-allowed), 2.513% and 2.443% added of the 3%. Both figures rest on the SRAM model.
+1.957% and 1.937% in the top (2.1% allowed) and 0.744% and 0.667% in a slice
+(0.9% allowed), 2.701% and 2.604% added of the 3%. Both figures rest on the SRAM model.
 
 ``make lp-handoff`` writes both levels' views into
 ``build/grade_1100lp/handoff/`` with the grade's constraints and reads them

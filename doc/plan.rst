@@ -945,8 +945,9 @@ only to zero. The ECO now keeps the same 10 ps on the revision's slice
 Result
 ~~~~~~
 
-Sign-off of the revision (run lp-signoff-1) gives both levels SIGNOFF PASS
-with the power goals met.
+Sign-off of the revision (run lp-signoff-2, with the sector CRC of the next
+section) gives both levels SIGNOFF PASS with the power goals met. Run
+lp-signoff-1, before that change, gave 74.69 mW a slice and 321.01 mW.
 
 .. list-table:: Release 1.4 against release 1.5 (sign-off on the workload)
    :header-rows: 1
@@ -956,57 +957,88 @@ with the power goals met.
      - Release 1.5
    * - Slice power (standard cells)
      - 78.58 mW (18.36)
-     - 74.69 mW (18.31)
+     - 74.38 mW (18.01)
    * - Slice SRAM clock pins
      - 23.65 mW
      - 19.82 mW
    * - Slice over one steady chunk period
      - 80.84 mW
-     - 80.34 mW
+     - 80.01 mW
    * - Top's own power (standard cells)
      - 28.84 mW (13.87)
-     - 22.26 mW (13.20)
+     - 22.38 mW (13.32)
    * - Block power
      - 343.17 mW
-     - 321.01 mW
+     - 319.90 mW
    * - Slice setup at SS, hold at FF
      - +34.8 ps, +2.7 ps
-     - +34.0 ps, +10.3 ps
+     - +35.9 ps, +10.4 ps
    * - Top setup at SS, hold at FF
      - +14.5 ps, +9.8 ps
-     - +34.4 ps, +10.4 ps
+     - +28.9 ps, +7.6 ps
    * - Flat timing, setup and hold
      - +15.1 ps, +9.4 ps
-     - +13.3 ps, +10.3 ps (run release-1.5)
+     - +13.3 ps, +10.0 ps
    * - Placed cells, SLVT share
      - slice 26,756, 1.2%; top 31,690, 9.2%
-     - slice 26,770, 1.6%; top 29,984, 7.3%
+     - slice 26,285, 1.0%; top 29,913, 6.4%
    * - Static drop, ``VDD`` and ``VSS``
      - slice 0.584%, 0.563%; top 2.067%, 2.046%
-     - slice 0.548%, 0.498%; top 1.965% and 1.945%
+     - slice 0.744%, 0.667%; top 1.957%, 1.937%
    * - Start utilization of the slice
      - 53.0%
-     - 53.0%
+     - 51.7%
 
-The slices save 3.83 mW each on their SRAM clock pins and the top 5.91 mW
-on the deferred queue's, so the block draws 22.16 mW less. The SRAMs'
-fixed share (149.6 mW) is untouched and is now 46.6% of the block.
+The slices save 3.83 mW each on their SRAM clock pins and 0.46 mW each in
+their logic, most of it from the smaller sector CRC, and the top saves
+5.91 mW on the deferred queue's SRAM clocks, so the block draws 23.27 mW
+less. The SRAMs' fixed share (149.6 mW) is untouched and is now 46.8% of
+the block. The slice's static drop rose from 0.548% to 0.744% on the new
+placement, whose worst cell sits near the south-east corner at (131.5,
+7.8) um. It is within the 0.9% allowed, and 2.701% added to the top's of
+the 3%.
 
-The slice still starts at 53.0% of the placeable area (53.04%, against
-52% +-1 point). The cause is the sector CRC. At 909 ps synthesis maps its
-XOR trees with two-input gates in place of full adders (+43.5 um2 of
-XNOR2, -38.8 um2 of FA against release 1.0), because by its estimate of
-the layout the CRC update misses by up to 25 ps, from the write admission
-(``g_bank[0].u_new_bank.port_enable``) through the aligner's ``move`` to
-``u_aligner.u_crc.state``. In synthesis trials (not committed), the same
-netlist with those endpoints relaxed came to 3,200 um2 (52.3%), and at
-1.0 GHz to 3,226 um2 (52.8%). A clock-gated CRC state, tried to take
-``move`` out of the data path, left the area at 3,242 um2 and made the
-estimate worse (-83.7 ps). A register of its own for each bank's reading
-flag, which takes two gates off the write admission, gave 3,228 um2
-(52.8%) in one trial and 3,267 um2 once an assertion beside it was added,
-with the estimate's worst path moving from -40 to +47 ps. At this clock,
-edits that leave the logic alone move the synthesized area by about 1%, so
-the slice stands on the band's edge within synthesis's own spread. The
-layout meets the CRC paths with margin, so the cost is area alone. The item
-stays open.
+Start utilization
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 and the first layouts of the revision started the slice at
+53.04% of the placeable area (3,242.5 um2 of cells), against 52% +-1
+point. The cause was the sector CRC. It took a full beat through one XOR
+matrix of 128 data bits and a half beat through a second one of 64, and at
+909 ps both lay on the slice's longest paths, from the skid select and the
+parser's phase through the beat to ``u_aligner.u_crc.state``. Synthesis
+then maps the trees with two-input XOR gates where full adders would do.
+Synthesis trials (not committed) showed how much it spends there:
+
+* With the CRC state's endpoints out of timing the slice came to 3,200 um2
+  under every seed tried (0 to 3).
+* A budget of 1,010 ps on those endpoints still gave 3,233 to 3,246 um2,
+  and 1,100 ps gave 3,216 to 3,230 um2. Synthesis fills whatever budget the
+  trees get.
+* Eight or sixteen copies of the skid select, and a registered half-beat
+  select (+28 ps on the estimate's CRC paths), gave 3,241 to 3,266 um2.
+* Release 1.4's CRC gave 3,242.5 to 3,254.6 um2 over seeds 0 to 5.
+
+We took the half-beat matrix away. A half beat now enters the full-beat
+matrix with the other half of the beat at zero. The high half starts a
+sector, and the eight zero bytes ahead of it are undone by a preset wound
+back over 64 zero bits, which is a constant. The low half ends a sector,
+and the eight zero bytes after it leave the state advanced by the
+zero-data step, so the trailer is advanced by the same step when it is
+taken and the compare stays exact. The selects still come from the
+parser's phase and beat count, and the cycle timing, the verdicts and the
+ports are unchanged. ``make crc-half-beats`` runs the new CRC beside
+release 1.4's and a serial CRC-32C over 4,000 sectors, and ``make
+crc-half-beats-refuses`` shows two faulty copies failing.
+
+The slice now synthesizes to 3,162.9 um2 and starts at 51.7% (51.74%),
+and seeds 1 to 5 gave 3,163.2 to 3,165.3 um2, so the figure no longer
+rests on synthesis's spread. It has 397 fewer synthesized cells (20,810)
+and 485 fewer placed ones (26,285), and its standard cells draw 0.30 mW
+less (18.01 against 18.31 mW, runs lp-signoff-2 and lp-signoff-1). Sign-off's compare of the netlist with the RTL leaves the
+CRC's state and trailer (67 of 15,647 compare points) to random runs, so
+``make lp-equiv-slice-synth`` proves the synthesized slice against the RTL
+with its registers free. A CRC over the write register's aligned beats
+was also tried. It gave 3,048 um2 (49.9%), below the band, needed the
+verdicts a cycle later and no longer checks over half beats, as the
+slice's data flow above has it, so it was not taken.

@@ -564,6 +564,39 @@ extraction.
      - 0 router violations
      - 19,091 synthesized, 29,984 placed, 660 spares
      - 
+   * - lp-d
+     - ed50e62
+     - ``eca_slice_1100lp``
+     - synthesis trials on the start utilization, then the sector CRC's half beats through the full-beat matrix: 3,162.9 um2 of cells (seeds 1 to 5: up to 3,165.3), was 3,242.5; ``make crc-half-beats`` 4,000 compares, 0 errors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20,810 synthesized
+     - 51.7% at the floorplan
+   * - lp-signoff-2
+     - 88f252d (record rows of the working tree)
+     - ``eca_slice_1100lp``
+     - SIGNOFF PASS (29 checks), 74.38 mW of 75.0, IR 0.744% / 0.667%
+     - +35.9
+     - 0
+     - +10.4
+     - none
+     - 0 router violations
+     - 20,810 synthesized, 26,285 placed, 528 spares
+     - 51.7% at the floorplan
+   * - lp-signoff-2
+     - 88f252d (record rows of the working tree)
+     - ``eca_top_1100lp``
+     - SIGNOFF PASS (30 checks), 319.90 mW of 326.0, IR 1.957% / 1.937%
+     - +28.9
+     - 0
+     - +7.6
+     - none
+     - 0 router violations
+     - 19,007 synthesized, 29,913 placed, 660 spares
+     - 
    * - release-1.5
      - ebd939d
      - ``eca_slice_1100lp``

@@ -13,17 +13,15 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 <img src="runs/eca_top_routed.png" width="400" alt="Routed top up to M6, supply mesh hidden: west column, 2x2 slice array, crossing buffers in the channels, port strips">
 
 Release 1.5 is a low-power revision of the 1.1 GHz grade, with the same
-function, clock, bench, outline and pins. It draws 321.01 mW on the
+function, clock, bench, outline and pins. It draws 319.90 mW on the
 workload against 326.0 mW allowed (release 1.4: 343.17 mW), each slice
-74.69 mW against 75.0 mW, and both levels give SIGNOFF PASS (run
-lp-signoff-1). On a clean clone of ebd939d, `make signoff-1.5
-SIGNOFF_FLAGS=--release` rebuilt releases 1.0 to 1.4 byte for byte, gave
-SIGNOFF PASS on both levels with the release bars (30 and 31 checks,
-figures equal to the recorded ones) and passed 15 of release 1.5's 16
-project checks; the sixteenth, the slice's start utilization of 53.0%
-against 52%, stands open as in release 1.4. `make lp-handoff` then built
-and read back both levels' views, whose manifests name ebd939d itself (run
-release-1.5, run record "Release run of 1.5").
+74.38 mW against 75.0 mW, and both levels give SIGNOFF PASS (run
+lp-signoff-2). A smaller sector CRC brought the slice's start utilization
+from 53.0% to 51.7%, inside the floorplan check's band of 52% +-1 point
+(run lp-d). The clean-clone release run of ebd939d (run release-1.5, run
+record "Release run of 1.5") came before that change. It rebuilt releases
+1.0 to 1.4 byte for byte, gave SIGNOFF PASS on both levels with the
+release bars and left the start utilization open.
 
 Release 1.4 is a 1.1 GHz grade of release 1.3 in the same outline, pins
 and bench. On a clean clone of feb05ce, `make signoff-1.4` rebuilt releases
@@ -105,20 +103,20 @@ recovery on the grade" and "Release run of 1.5" the runs.
 
 | Figure | Specification | Release 1.4 | Release 1.5 | Run |
 |---|---|---|---|---|
-| Block power on the workload | at most 326.0 mW | 343.17 mW | 321.01 mW | lp-signoff-1 |
-| Slice power on the workload | at most 75.0 mW | 78.58 mW | 74.69 mW | lp-signoff-1 |
-| Slice SRAM clock pins, top's own power | | 23.65 mW, 28.84 mW | 19.82 mW, 22.26 mW | lp-base-slice, lp-base-top, lp-signoff-1 |
-| Slice over one steady chunk period | | 80.84 mW | 80.34 mW | `make power-window` |
-| Slice setup, hold | met at 909 ps | +34.8 ps, +2.7 ps | +34.0 ps, +10.3 ps | lp-signoff-1 |
-| Top setup, hold | met at 909 ps | +14.5 ps, +9.8 ps | +34.4 ps, +10.4 ps | lp-signoff-1 |
-| Flat timing | met | +15.1 ps, +9.4 ps | +13.3 ps, +10.3 ps | release-1.5, `make lp-flat-timing-1100` |
-| Chunk period, sector-to-delta latency | 264, 10 cycles | 261, 8 | 261, 8 | lp-signoff-1, bench |
-| Static IR drop, slice and top (`VDD`) | 0.9% and 2.1%, 3% added | 0.584%, 2.067%, 2.651% | 0.548%, 1.965%, 2.513% | lp-signoff-1, `make lp-ir-sum-1100` |
-| Mean `clk` arrival at the port registers, SS | | slice 193.4 ps, top 331.0 ps | slice 198.9 ps, top 313.1 ps | lp-signoff-1 |
-| Placed cells and SLVT share | at most 28% SLVT | slice 26,756 (1.2%), top 31,690 (9.2%) | slice 26,770 (1.6%), top 29,984 (7.3%) | `make lp-cell-counts-1100` |
-| Outline, pins, supply pins, slice places | unchanged | | 0 changes | lp-signoff-1, `[frozen]`, `make lp-supply-places-1100` |
-| Spare reach, slice and top | 30 um | 27.2 um, 28.6 um | 26.8 um, 28.5 um | `make lp-spare-reach-1100` |
-| Slice start utilization | 52% +-1 point | 53.0% | 53.0%, open (see below) | `make lp-check-floorplan-1100` |
+| Block power on the workload | at most 326.0 mW | 343.17 mW | 319.90 mW | lp-signoff-2 |
+| Slice power on the workload | at most 75.0 mW | 78.58 mW | 74.38 mW | lp-signoff-2 |
+| Slice SRAM clock pins, top's own power | | 23.65 mW, 28.84 mW | 19.82 mW, 22.38 mW | lp-base-slice, lp-base-top, lp-signoff-2 |
+| Slice over one steady chunk period | | 80.84 mW | 80.01 mW | `make power-window` on lp-signoff-2's slice |
+| Slice setup, hold | met at 909 ps | +34.8 ps, +2.7 ps | +35.9 ps, +10.4 ps | lp-signoff-2 |
+| Top setup, hold | met at 909 ps | +14.5 ps, +9.8 ps | +28.9 ps, +7.6 ps | lp-signoff-2 |
+| Flat timing | met | +15.1 ps, +9.4 ps | +13.3 ps, +10.0 ps | lp-signoff-2, `make lp-flat-timing-1100` |
+| Chunk period, sector-to-delta latency | 264, 10 cycles | 261, 8 | 261, 8 | lp-signoff-2, bench |
+| Static IR drop, slice and top (`VDD`) | 0.9% and 2.1%, 3% added | 0.584%, 2.067%, 2.651% | 0.744%, 1.957%, 2.701% | lp-signoff-2, `make lp-ir-sum-1100` |
+| Mean `clk` arrival at the port registers, SS | | slice 193.4 ps, top 331.0 ps | slice 197.2 ps, top 312.2 ps | lp-signoff-2 |
+| Placed cells and SLVT share | at most 28% SLVT | slice 26,756 (1.2%), top 31,690 (9.2%) | slice 26,285 (1.0%), top 29,913 (6.4%) | `make lp-cell-counts-1100` |
+| Outline, pins, supply pins, slice places | unchanged | | 0 changes | lp-signoff-2, `[frozen]`, `make lp-supply-places-1100` |
+| Spare reach, slice and top | 30 um | 27.2 um, 28.6 um | 26.4 um, 29.4 um | `make lp-spare-reach-1100` |
+| Slice start utilization | 52% +-1 point | 53.0% | 51.7% | lp-d, `make lp-check-floorplan-1100` |
 
 - The gated clocks save 3.83 mW a slice and 5.91 mW in the top's deferred
   queue. In the steady state a bank is enabled in 256 of 261 cycles, so
@@ -136,11 +134,15 @@ recovery on the grade" and "Release run of 1.5" the runs.
   none, its clone stayed clean and the hand-off manifests name ebd939d.
   Release 1.4's manifests name `feb05ce-dirty`, because its run wrote the
   rows into the clone before it built the views.
-- Open: the slice still starts at 53.0% (53.04%) of the placeable area.
-  The cause is the sector CRC, whose XOR trees synthesis maps with two-input
-  gates at 909 ps (3,200 um2, 52.3%, with those paths relaxed in a trial);
-  it stands in `tb/pending`, and `make signoff-1.5` fails on that check
-  alone.
+- The slice's start utilization came down from 53.0% to 51.7% at its
+  cause, the sector CRC. Its half beats now go through the full-beat
+  matrix with the other half at zero, which takes away a 64-bit XOR matrix
+  that synthesis had mapped for speed (plan, section Power recovery on the
+  grade, Start utilization). `make crc-half-beats` holds the new CRC to
+  release 1.4's and a serial CRC-32C, `make crc-half-beats-refuses` shows
+  two faulty copies failing, and `make lp-equiv-slice-synth` proves the
+  synthesized slice against its RTL, since sign-off's own compare leaves
+  the CRC's 67 state and trailer points to random runs.
 
 ## Release 1.4: the 1.1 GHz grade
 
