@@ -403,8 +403,10 @@ To rebuild and hand off from a clean checkout:
   (both levels PASS, records unchanged, all its project checks, `spare-margin`
   among them), but not the other configurations of releases 1.0, 1.1 and
   1.3; their netlists and DEFs are byte for byte those of run release-1.3.
-- Release 1.5: the slice starts at 53.0% of the placeable area, as release
-  1.4's did (section Release 1.5). The SRAM power rests on the kit's
+- Release 1.5: sign-off's compare of the slice leaves the sector CRC's 67
+  state and trailer points to random runs, as release 1.0 did with 68; `make
+  lp-equiv-slice-synth` proves the synthesized slice in full, but not the
+  final netlist. The SRAM power rests on the kit's
   Liberty view, which charges the clock pin and nothing on the data pins,
   and the steady-state figure comes from two power runs that end at the
   window's edges, not from sign-off. Release 1.5's run signs off its own
@@ -412,9 +414,10 @@ To rebuild and hand off from a clean checkout:
   again (their netlists and DEFs are byte for byte those of run
   release-1.4).
 - CI runs the bench and early sign-off of the grade's low-power revision
-  beside the release ones, in place of the grade's. On a clean clone of
-  9b6fbe2 with the machine otherwise idle it took 989 s (1,110 s for
-  58906d0 beside the release run's layouts), close to the 20 minutes.
+  beside the release ones, in place of the grade's, and the sector CRC
+  check with its refusal. On a clean clone of 88f252d it took 1,063 s
+  beside the release run (989 s for 9b6fbe2 on an otherwise idle machine),
+  close to the 20 minutes.
 
 ## Layout
 
