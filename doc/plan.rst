@@ -1038,7 +1038,7 @@ and 485 fewer placed ones (26,285), and its standard cells draw 0.30 mW
 less (18.01 against 18.31 mW, runs lp-signoff-2 and lp-signoff-1). Sign-off's compare of the netlist with the RTL leaves the
 CRC's state and trailer (67 of 15,647 compare points) to random runs, so
 ``make lp-equiv-slice-synth`` proves the synthesized slice against the RTL
-with its registers free. A CRC over the write register's aligned beats
-was also tried. It gave 3,048 um2 (49.9%), below the band, needed the
+without pairing its registers. A CRC over the write register's aligned
+beats was also tried. It gave 3,048 um2 (49.9%), below the band, needed the
 verdicts a cycle later and no longer checks over half beats, as the
 slice's data flow above has it, so it was not taken.

@@ -141,7 +141,7 @@ lp-d: start utilization
 The slice's synthesis at 909 ps gave 3,242.5 um2 of cells, 53.04% of the
 placeable area against 52% +-1 point. Synthesis alone runs in a few
 seconds, so the cause was looked for in trials of synthesis (not
-committed; seeds by ``synthesize -seed``, figures in um2 of standard
+committed; other seeds of the synthesis where named, figures in um2 of standard
 cells):
 
 .. list-table::
@@ -215,9 +215,9 @@ trailer, and ran them in 64 random runs of 20,000 cycles instead::
     note: not a full proof: 67 of 15647 compare points rest on 20000 random cycles (u_aligner.u_crc.state[0], ...
 
 ``make lp-equiv-slice-synth`` proves the synthesized slice equivalent to
-``rtl_1100lp`` with its registers free (5 s). Given release 1.4's netlist by
-mistake on its first run, it answered NOT-EQUIVALENT on the SRAM clock
-gates. The final netlist's compare rests on sign-off's random runs for
+``rtl_1100lp`` without pairing its registers (5 s). Given release 1.4's
+netlist by mistake on its first run, it found the two different at the SRAM
+clock gates. The final netlist's compare rests on sign-off's random runs for
 those 67 points.
 
 The slice's one mutant survivor is still line 137 of the aligner. The

@@ -619,6 +619,28 @@ extraction.
      - 0 router violations
      - 19,091 synthesized, 29,984 placed, 660 spares
      - 
+   * - release-1.5b
+     - 88f252d
+     - ``eca_slice_1100lp``
+     - clean clone, ``make signoff-1.5`` with the release bars: SIGNOFF PASS (30 checks, record equal to lp-signoff-2's); releases 1.0 to 1.4 rebuilt byte for byte; 19 of 19 project checks PASS
+     - +35.9
+     - 0
+     - +10.4
+     - none
+     - 0 router violations
+     - 20,810 synthesized, 26,285 placed, 528 spares
+     - 51.7% at the floorplan
+   * - release-1.5b
+     - 88f252d
+     - ``eca_top_1100lp``
+     - clean clone, release bars: SIGNOFF PASS (31 checks), 319.90 mW; flat timing +13.3 / +10.0 ps; ``make lp-handoff``: 68 views a level, manifests naming 88f252d, read-back equal to sign-off
+     - +28.9
+     - 0
+     - +7.6
+     - none
+     - 0 router violations
+     - 19,007 synthesized, 29,913 placed, 660 spares
+     - 
 
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
@@ -720,6 +742,7 @@ The runs grade-baseline, grade-a to grade-c of the 1.1 GHz grade are
 recorded in "Release 1.4: the 1.1 GHz grade", and the clean-clone run
 release-1.4 in "Release run of 1.4".
 
-The runs lp-base-slice, lp-base-top, lp-a to lp-c and lp-signoff-1 of the
-grade's low-power revision are recorded in "Release 1.5: power recovery on
-the grade", and the clean-clone run release-1.5 in "Release run of 1.5".
+The runs lp-base-slice, lp-base-top, lp-a to lp-d, lp-signoff-1 and
+lp-signoff-2 of the grade's low-power revision are recorded in "Release
+1.5: power recovery on the grade", and the clean-clone runs release-1.5 and
+release-1.5b in "Release run of 1.5".

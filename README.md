@@ -15,13 +15,15 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 Release 1.5 is a low-power revision of the 1.1 GHz grade, with the same
 function, clock, bench, outline and pins. It draws 319.90 mW on the
 workload against 326.0 mW allowed (release 1.4: 343.17 mW), each slice
-74.38 mW against 75.0 mW, and both levels give SIGNOFF PASS (run
-lp-signoff-2). A smaller sector CRC brought the slice's start utilization
-from 53.0% to 51.7%, inside the floorplan check's band of 52% +-1 point
-(run lp-d). The clean-clone release run of ebd939d (run release-1.5, run
-record "Release run of 1.5") came before that change. It rebuilt releases
-1.0 to 1.4 byte for byte, gave SIGNOFF PASS on both levels with the
-release bars and left the start utilization open.
+74.38 mW against 75.0 mW, and a smaller sector CRC brought the slice's
+start utilization from 53.0% to 51.7%, inside the floorplan check's band
+of 52% +-1 point. On a clean clone of 88f252d, `make signoff-1.5
+SIGNOFF_FLAGS=--release` rebuilt releases 1.0 to 1.4 byte for byte, gave
+SIGNOFF PASS on both levels with the release bars (30 and 31 checks,
+figures equal to the recorded ones of run lp-signoff-2) and passed all 19
+of release 1.5's project checks. `make lp-handoff` then built and read
+back both levels' views, whose manifests name 88f252d itself (run
+release-1.5b, run record "Release run of 1.5").
 
 Release 1.4 is a 1.1 GHz grade of release 1.3 in the same outline, pins
 and bench. On a clean clone of feb05ce, `make signoff-1.4` rebuilt releases
@@ -131,9 +133,11 @@ recovery on the grade" and "Release run of 1.5" the runs.
 - Releases 1.0 to 1.4 rebuild byte for byte (`make release-unchanged`,
   sixteen netlists and final DEFs).
 - The record rows were committed before the release run, so that run wrote
-  none, its clone stayed clean and the hand-off manifests name ebd939d.
+  none, its clone stayed clean and the hand-off manifests name 88f252d.
   Release 1.4's manifests name `feb05ce-dirty`, because its run wrote the
-  rows into the clone before it built the views.
+  rows into the clone before it built the views. The first release run of
+  1.5 (release-1.5, on ebd939d) came before the CRC change and left the
+  start utilization open.
 - The slice's start utilization came down from 53.0% to 51.7% at its
   cause, the sector CRC. Its half beats now go through the full-beat
   matrix with the other half at zero, which takes away a 64-bit XOR matrix
