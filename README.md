@@ -419,9 +419,10 @@ To rebuild and hand off from a clean checkout:
   release-1.4).
 - CI runs the bench and early sign-off of the grade's low-power revision
   beside the release ones, in place of the grade's, and the sector CRC
-  check with its refusal. On a clean clone of 88f252d it took 1,063 s
-  beside the release run (989 s for 9b6fbe2 on an otherwise idle machine),
-  close to the 20 minutes.
+  check with its refusal. On a clean clone of dc22114 with the machine
+  otherwise idle it took 1,142 s and 1,076 s in two runs (88f252d: 1,063 s
+  beside the release run), close to the 20 minutes. The four benches,
+  which run side by side, set that time.
 
 ## Layout
 
