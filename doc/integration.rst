@@ -6,9 +6,9 @@ the host DMA engine and the NoC and contains four identical hardened slices
 (``eca_slice``, instances ``u_slice0`` to ``u_slice3``), the descriptor
 dispatch, the 32-entry conflict tracker, the 256-deep deferred queue and the
 AHB-Lite register block. It is built on ASAP7 for a 1.0 GHz core clock
-(``clk``) and a 400 MHz AHB clock (``hclk``). What is seen at the ports and
-registers is specified in the interface specification (Njombe-ECA interface),
-and how the block is built in the plan (Njombe-ECA design plan).
+(``clk``) and an AHB clock (``hclk``) of up to 400 MHz. What is seen at the
+ports and registers is specified in the interface specification (Njombe-ECA
+interface), and how the block is built in the plan (Njombe-ECA design plan).
 
 Both levels are signed off on their routed layouts, the slice in run
 signoff-slice-1 (commit 7c307ef) and the top in run signoff-top-2 (commit
@@ -435,10 +435,13 @@ The chip must not assume any of the following (the bounds are those of the
 interface specification, section Registers):
 
 * any phase or frequency relation between ``clk`` and ``hclk``.
-* that a CONFIG write acts at once. It reaches the ``dsc_`` ports within 30 ns
-  of the write's data phase.
-* that a status or counter read is current. It returns a snapshot taken at
-  most 40 ns before its data phase.
+* that a CONFIG write acts at once. It reaches the ``dsc_`` ports within the
+  specification's bound, which grows as ``hclk`` slows below 400 MHz.
+* that a status or counter read is current. It returns a snapshot taken
+  within the specification's bound before the read, and in the first cycles
+  after ``hclk`` restarts it can return one taken before ``hclk`` stopped.
+* that the counters move with the completions. A chunk can be counted before
+  its DONE leaves while ``cpl_ready`` is low.
 * that a read completes without wait states after either reset. It is held
   until the first snapshot after that reset has arrived.
 

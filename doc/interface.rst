@@ -40,7 +40,7 @@ feeds slice ``s`` only, and the completions of slice ``s`` leave on ``cpl_`` por
      - in
      - 1
      -
-     - AHB clock (400 MHz) and its active-low reset
+     - AHB clock (up to 400 MHz) and its active-low reset
    * - ``dsc_valid``, ``dsc_ready``
      - in, out
      - 4
@@ -186,6 +186,11 @@ The block relies on these rules, which the DMA engine and the NoC must keep.
   the DMA engine must hold the read until the earlier write is acknowledged.
 * ``old_ready`` stays low until the slice has a free old bank, so the DMA
   engine may present old beats at once after ISSUED.
+* The slice takes sector beats only as its chunk output advances, which needs
+  the old data. The old chunk of a descriptor must therefore not wait for the
+  sector packet of that or a later descriptor, and a sector packet must not
+  wait for the old chunk of a later descriptor. Either wait can hang the
+  slice.
 
 Sector packet
 -------------
@@ -246,8 +251,10 @@ Performance
   first delta beat is valid on ``pdl_``, with no backpressure and the old chunk
   streamed without gaps, at most 10 cycles. Gaps in ``old_valid`` hold the
   chunk output back, because a sector's delta needs its old data.
-* Throughput: with full masks, the DMA engine keeping both input streams full
-  and no backpressure, one chunk per 264 cycles per slice or better.
+* Throughput: with the DMA engine keeping both input streams full and no
+  backpressure, one chunk per 264 cycles per slice or better on average with
+  any masks. With full masks every chunk period, counted from one chunk's
+  last beat on ``chk_`` to the next one's, is at most 264 cycles.
 
 Slice boundary
 --------------
@@ -305,10 +312,13 @@ were looked up, and at most one of them is between issue and write-back at any
 time.
 
 Without a stall, a descriptor accepted on ``dsc_`` is looked up within 16
-cycles, whatever the other ports do. The lookup stalls (the chosen port keeps
-its descriptor) when a miss finds no
-FREE entry, when a miss finds its slice's issue queue full, or when a hit finds
-the deferred queue full.
+cycles, whatever the other ports do. Without a stall and with ``cpl_ready``
+high, the ISSUED of a miss is valid on ``cpl_`` within 20 cycles of its
+acceptance on ``dsc_``. The lookup stalls (the chosen port keeps its
+descriptor) when a miss finds no FREE entry, when a miss finds its slice's
+issue queue full, or when a hit finds the deferred queue full. The deferred
+queue is full at 256 descriptors, the push buffer and the head register
+included.
 
 These rules were settled with the protocol models (``model/``):
 
@@ -420,9 +430,12 @@ transfer in progress, also during reset.
      - 0
      - DONE completions of slice ``s`` with the framing flag
 
-Counters are 32 bits wide. They count in the core clock domain, within 4
-core cycles of the event at the ports (a DONE leaving on ``cpl_``, or a
-descriptor deferred). Unused bits of every register read 0.
+Counters are 32 bits wide and count in the core clock domain. CHUNKS,
+CRC_ERRORS and FRAMING_ERRORS count a chunk once its CRC beat has been
+accepted on ``chk_`` and at most 4 core cycles after its DONE leaves on
+``cpl_``, so under ``cpl_`` backpressure a count can lead its DONE. CONFLICTS
+counts a descriptor at most 4 core cycles after it is deferred. Unused bits of
+every register read 0.
 
 CHUNKS and CONFLICTS wrap from 0xFFFFFFFF to 0, because software reads them as
 differences. From release 1.1 on, CRC_ERRORS and FRAMING_ERRORS saturate: a
@@ -434,22 +447,29 @@ four counters.
 STATUS, DEFER_HWM and the counters reach ``hclk`` as one snapshot, taken in a
 single core cycle and carried by a request and acknowledge handshake whose
 data is held while the other side samples it. The handshake repeats without
-pause, so a read returns a snapshot taken at most 40 ns before its data phase.
+pause, so a read returns a snapshot taken at most 40 ns before the start of
+its data phase. If ``hclk`` stops, a read whose data phase starts in the
+first 16 ``hclk`` cycles after it restarts can return the snapshot taken
+before the stop.
 After either reset, a read of these registers is held with wait states until
 the first snapshot taken after that reset has arrived.
 
 A write of CONFIG reaches the core by the same kind of handshake and takes
-effect at the ``dsc_`` ports within 30 ns of the write's data phase.
+effect at the ``dsc_`` ports within 30 ns of the start of the write's data
+phase.
+
+The 30 ns and 40 ns bounds, here and in Resets, are for ``hclk`` at 400 MHz.
+Below 400 MHz they grow in proportion to the ``hclk`` period.
 
 Resets
 ------
 
 ``rst_n`` resets the core clock domain and ``hresetn`` the AHB domain. Each is
 asynchronous at the pin and reaches the logic through two flip-flops of its
-own clock, for assertion as well as release. Every valid and ready output of
-the domain (``ahb_hreadyout`` aside) is low from the first edge after the
-synchronizer has seen the reset until the reset has ended, so no port takes a
-transfer in the cycle in which its reset begins or while its logic is in reset.
+own clock, for assertion as well as release. With ``test_mode`` = 0, every
+valid and ready output of the core domain is low from the second ``clk`` edge
+after ``rst_n`` falls until the second ``clk`` edge after it rises, so no port
+takes a transfer while the logic behind it is in reset.
 
 Minimum lengths:
 
@@ -478,16 +498,22 @@ A reset of the AHB domain alone:
   once the reset ends.
 * leaves the core, its counters and all traffic as they are.
 
-A transfer in progress when ``hresetn`` falls, or one that power-up leaves
-in the slave's registers, is dropped after three cycles of reset in the
-slave. ``ahb_hreadyout`` can therefore stay low for the first four ``hclk``
-edges with ``hresetn`` low (two with ``test_mode`` = 1) and is high from the
-fifth (the third) until the reset ends.
+After a reset of either domain or both, the AHB side's CONFIG (0xF after an
+AHB reset) is at the ``dsc_`` ports within 30 ns of the later of ``rst_n`` and
+``hresetn`` rising.
 
 An address phase that the AHB master completes while ``hresetn`` is high is
-always performed, including one in the first cycles after ``hresetn`` rises
-while the register block is still leaving reset. The slave records it and
-holds ``ahb_hreadyout`` low until it can complete the transfer.
+performed, including one in the first cycles after ``hresetn`` rises while
+the register block is still leaving reset. The slave records it and holds
+``ahb_hreadyout`` low until it can complete the transfer. If ``hresetn`` falls
+before the data phase ends, the transfer may be performed or dropped, and a
+CONFIG write can then reach the core before the reset's 0xF.
+
+A transfer that the slave has not performed after three cycles of reset is
+dropped, as is one that power-up leaves in its registers. ``ahb_hreadyout``
+can therefore stay low for the first four ``hclk`` edges with ``hresetn`` low
+(two with ``test_mode`` = 1) and is high from the fifth (the third) until the
+reset ends.
 
 Test
 ----

@@ -133,8 +133,10 @@ Top
   count. The key is compared with all entries in one cycle, and the entries
   are updated in that cycle, so the next lookup sees the result. Each entry
   computes one next state per cycle from every event that names it (DR-1).
-* Deferred queue: 256 entries of 128 bits in two ``fakeram_256x64`` macros,
-  strict FIFO, with a prefetched head register and a one-entry push buffer.
+* Deferred queue: strict FIFO of 128-bit descriptors in two
+  ``fakeram_256x64`` macros, with a prefetched head register and a one-entry
+  push buffer. The SRAM words, the buffer and the head hold at most 256
+  descriptors together.
 * Issue queue of four descriptors and a completion queue per slice. The
   tracker entry index travels with the descriptor on ``iss_`` and returns on
   ``done_`` (DR-2). ISSUED is sent when a descriptor enters its issue queue
