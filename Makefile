@@ -15,6 +15,7 @@ include flow/checks.mk
 include tools/eco.mk
 include tools/spares.mk
 include tools/eco2.mk
+include tools/eco3.mk
 include flow/grade.mk
 
 # Release 1.3 hands off the top with the register change in metal and the
@@ -72,12 +73,14 @@ checks:
 # has a folder of its own.
 CI_DIR := build/ci
 
-.PHONY: bench bench-eco1 bench-eco2 bench-1100 bench-1100lp early-slice early-top ci-1100 ci-1100lp
+.PHONY: bench bench-eco1 bench-eco2 bench-1100 bench-1100lp bench-1.6 bench-1.7 early-slice early-top early-eco3-lp \
+  ci-grade ci-1100lp
 
+# The benches of the frozen releases, whose RTL and bench no longer change,
+# run outside CI.
 bench:
 	$(SIGNOFF) run signoff/eca_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
-# The ECO's configuration on the patched copy.
 bench-eco1: eco1-src
 	$(SIGNOFF) run signoff/eca_top_eco1.toml --only lock,design,bench --out $(CI_DIR)/bench_eco1
 
@@ -90,6 +93,14 @@ bench-1100: eco2-src
 bench-1100lp: eco2-src
 	$(SIGNOFF) run signoff/eca_top_1100lp.toml --only lock,design,bench --out $(CI_DIR)/bench_1100lp
 
+# The parts that are handed over: the delivered revision with coverage and
+# mutants, and the 1.0 GHz part's top.
+bench-1.6: eco3-src
+	$(SIGNOFF) run signoff/eca_top_1100lp_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_1100lp_eco3
+
+bench-1.7: eco3-src
+	$(SIGNOFF) run signoff/eca_top_eco3.toml --only lock,design,bench --out $(CI_DIR)/bench_eco3
+
 # A grade runs these under its own design name.
 early-slice: $(PNR_DIR)/eca_slice/9_check_placed.odb
 	$(SIGNOFF) run signoff/$(SLICE_DESIGN).toml --early $(PNR_DIR)/eca_slice/8_place.def --out $(CI_DIR)/early_$(SLICE_DESIGN)
@@ -97,15 +108,22 @@ early-slice: $(PNR_DIR)/eca_slice/9_check_placed.odb
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_$(TOP_DESIGN)
 
-# The grade's slice laid out with its spare field for the views that the
-# top's configuration names, and both levels' early sign-off.
-ci-1100:
-	$(grade_make) synth-slice place-slice early-slice views-slice spares-slice synth-top early-top
+early-eco3-lp: $(ECO3_LP_NETLIST)
+	$(SIGNOFF) run signoff/eca_top_1100lp_eco3.toml --early $(ECO3_LP_NETLIST) --out $(CI_DIR)/early_eca_top_1100lp_eco3
 
-# The newest revision of the grade is the one that CI follows.
+# The grade's slice through placement with the placed-design, floorplan and
+# equivalence checks and their refusals, then laid out with its spare field
+# for the views that the top's configuration names, and the top's synthesis.
+ci-grade:
+	$(grade_make) synth-slice place-slice early-slice check-placed-refuses check-floorplan check-floorplan-refuses \
+	  equiv-slice equiv-refuses views-slice spares-slice synth-top
+
+# CI follows the delivered revision: release 1.5's slice and release 1.6's
+# top, whose reference synthesis reads the revision's.
 ci-1100lp:
-	$(MAKE) --no-print-directory GRADE=1100lp GRADE_CLOCK=1100 ci-1100
-	$(MAKE) --no-print-directory crc-half-beats crc-half-beats-refuses
+	$(lp_make) EQUIV_DIR=$(LP_DIR)/equiv EQUIV_SLICE_RTL="$(call design_files,eca_slice_$(LP))" \
+	  REFUSE_DIR=$(LP_DIR)/check_refuses ci-grade
+	$(MAKE) --no-print-directory early-eco3-lp crc-half-beats crc-half-beats-refuses
 
 # CONTINUOUS INTEGRATION
 # The benches and mutants run beside the flow; all must pass. The platform
@@ -113,27 +131,16 @@ ci-1100lp:
 # read them.
 ci:
 	mkdir -p $(CI_DIR)
-	$(MAKE) platform eco2-src >$(CI_DIR)/shared_inputs.log 2>&1 || { tail -20 $(CI_DIR)/shared_inputs.log; exit 1; }
-	$(MAKE) bench >$(CI_DIR)/bench.log 2>&1 & bench_pid=$$!; \
-	$(MAKE) bench-eco1 >$(CI_DIR)/bench_eco1.log 2>&1 & eco_pid=$$!; \
-	$(MAKE) bench-eco2 >$(CI_DIR)/bench_eco2.log 2>&1 & eco2_pid=$$!; \
-	$(MAKE) bench-1100lp >$(CI_DIR)/bench_1100lp.log 2>&1 & grade_bench_pid=$$!; \
-	$(MAKE) ci-1100lp >$(CI_DIR)/flow_1100lp.log 2>&1 & grade_pid=$$!; \
-	$(MAKE) checks platform synth-slice place-slice check-placed-refuses check-floorplan check-floorplan-refuses \
-	  equiv-slice equiv-refuses early-slice views-slice synth-top early-top check-withdrawn; flow_status=$$?; \
+	$(MAKE) platform eco3-src >$(CI_DIR)/shared_inputs.log 2>&1 || { tail -20 $(CI_DIR)/shared_inputs.log; exit 1; }
+	$(MAKE) bench-1.6 >$(CI_DIR)/bench_1.6.log 2>&1 & bench_pid=$$!; \
+	$(MAKE) bench-1.7 >$(CI_DIR)/bench_1.7.log 2>&1 & part_pid=$$!; \
+	$(MAKE) checks ci-1100lp check-withdrawn; flow_status=$$?; \
 	wait $$bench_pid; bench_status=$$?; \
-	wait $$eco_pid; eco_status=$$?; \
-	wait $$eco2_pid; eco2_status=$$?; \
-	wait $$grade_bench_pid; grade_bench_status=$$?; \
-	wait $$grade_pid; grade_status=$$?; \
-	tail -40 $(CI_DIR)/bench.log; \
-	tail -20 $(CI_DIR)/bench_eco1.log; \
-	tail -20 $(CI_DIR)/bench_eco2.log; \
-	tail -20 $(CI_DIR)/bench_1100lp.log; \
-	tail -20 $(CI_DIR)/flow_1100lp.log; \
-	echo "flow $$flow_status, bench $$bench_status, ECO benches $$eco_status $$eco2_status, grade bench $$grade_bench_status, grade flow $$grade_status"; \
-	test $$flow_status -eq 0 -a $$bench_status -eq 0 -a $$eco_status -eq 0 -a $$eco2_status -eq 0 \
-	  -a $$grade_bench_status -eq 0 -a $$grade_status -eq 0
+	wait $$part_pid; part_status=$$?; \
+	tail -40 $(CI_DIR)/bench_1.6.log; \
+	tail -20 $(CI_DIR)/bench_1.7.log; \
+	echo "flow $$flow_status, bench of release 1.6 $$bench_status, bench of release 1.7 $$part_status"; \
+	test $$flow_status -eq 0 -a $$bench_status -eq 0 -a $$part_status -eq 0
 
 # QUICK BENCH
 # The bench in Verilator alone, without the sign-off command's other checks.
@@ -428,6 +435,9 @@ CHECKS_1.4 := release-unchanged grade-classes supply-places-1100 supply-places-1
   check-withdrawn ir-sum-1100 ir-sum-1100-refuses
 CHECKS_1.5 = release-unchanged $(addprefix lp-,$(LP_GRADE_CHECKS)) check-withdrawn sram-gate-refuses \
   crc-half-beats crc-half-beats-refuses lp-equiv-slice-synth
+CHECKS_1.6 := release-unchanged xcheck-eco3-lp scan-shift-eco3-lp flat-timing-eco3-lp check-noc-eco3-lp clock-tree-eco3-lp \
+  ir-sum-eco3-lp bench-eco3-refuses-lp check-withdrawn
+CHECKS_1.7 := xcheck-eco3 scan-shift-eco3 flat-timing-eco3 check-noc-eco3 clock-tree-eco3 ir-sum-eco3 bench-eco3-refuses
 # A top's levels check needs its slice's run on the same GDS, so each
 # release signs off the slice that it uses.
 CONFIGS_1.0 := eca_slice eca_top
@@ -436,9 +446,11 @@ CONFIGS_1.2 := eca_slice_spares eca_top_spares
 CONFIGS_1.3 := eca_slice_spares eca_top_eco2
 CONFIGS_1.4 := eca_slice_1100 eca_top_1100
 CONFIGS_1.5 := eca_slice_1100lp eca_top_1100lp
-RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
+CONFIGS_1.6 := eca_slice_1100lp eca_top_1100lp_eco3
+CONFIGS_1.7 := eca_slice_spares eca_top_eco3
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
 CONFIGS_ALL := eca_slice eca_top eca_top_eco1 eca_slice_spares eca_top_spares eca_top_eco2 eca_slice_1100 eca_top_1100 \
-  eca_slice_1100lp eca_top_1100lp
+  eca_slice_1100lp eca_top_1100lp eca_top_1100lp_eco3 eca_top_eco3
 
 .PHONY: signoff layouts $(addprefix signoff-,$(RELEASES))
 layouts:
@@ -463,8 +475,9 @@ $(addprefix signoff-,$(RELEASES)): signoff-%: layouts
 
 # The grade's layouts start from none of the releases, but its [frozen]
 # tables and checks read release 1.2's slice and release 1.3's top.
-signoff-1.4 signoff: grade-layouts
+signoff-1.4 signoff: grade-layouts lp-layouts
 signoff-1.5 signoff: grade-layouts lp-layouts
+signoff-1.6 signoff-1.7 signoff: grade-layouts lp-layouts eco3-layouts
 
 signoff: layouts
 	$(call signoff_release,$(CONFIGS_ALL),$(foreach release,$(RELEASES),$(CHECKS_$(release))))
@@ -529,15 +542,18 @@ supply-places-1100-refuses: scripts/check_supply_places.py
 	grep -E '^FAIL supply pins and slice places: 1 difference in' $(REFUSED_DIR)/slice_moved.txt
 
 # RELEASES UNCHANGED
-# The synthesized netlists and final DEFs of releases 1.0 to 1.4 must come
+# The synthesized netlists and final DEFs of releases 1.0 to 1.5 must come
 # out of the build byte for byte as they were released. GDS files carry the
 # time they were written and are left out. make release-outputs-list writes
 # the list from a build of the release commit.
 RELEASE_1.4_DIR := build/grade_1100
+RELEASE_1.5_DIR := build/grade_1100lp
 RELEASE_OUTPUTS = $(SLICE_NETLIST) $(TOP_NETLIST) $(ECO1_NETLIST) $(ECO2_NETLIST) \
   $(SLICE_DIR)/15_final.def $(TOP_DIR)/15_final.def $(ECO1_PNR)/15_final.def \
   $(SPARE_SLICE)/15_final.def $(SPARE_TOP)/15_final.def $(ECO2_PNR)/15_final.def \
   $(addprefix $(RELEASE_1.4_DIR)/,synth/eca_slice/eca_slice.v synth/eca_top/eca_top.v pnr/eca_slice/15_final.def \
+  pnr/eca_top/15_final.def spares/pnr/eca_slice/15_final.def spares/pnr/eca_top/15_final.def) \
+  $(addprefix $(RELEASE_1.5_DIR)/,synth/eca_slice/eca_slice.v synth/eca_top/eca_top.v pnr/eca_slice/15_final.def \
   pnr/eca_top/15_final.def spares/pnr/eca_slice/15_final.def spares/pnr/eca_top/15_final.def)
 RELEASE_OUTPUTS_LIST := tests/cases/release_outputs.sha256
 
@@ -546,7 +562,7 @@ release-unchanged:
 	@mkdir -p $(GRADE_CHECKS)
 	sha256sum $(RELEASE_OUTPUTS) >$(GRADE_CHECKS)/release_outputs.sha256
 	grep -v '^#' $(RELEASE_OUTPUTS_LIST) | diff - $(GRADE_CHECKS)/release_outputs.sha256
-	@echo "releases 1.0 to 1.4: $$(grep -c . $(GRADE_CHECKS)/release_outputs.sha256) outputs unchanged"
+	@echo "releases 1.0 to 1.5: $$(grep -c . $(GRADE_CHECKS)/release_outputs.sha256) outputs unchanged"
 
 release-outputs-list:
 	{ echo "# generated by make release-outputs-list"; sha256sum $(RELEASE_OUTPUTS); } >$(RELEASE_OUTPUTS_LIST)
@@ -819,3 +835,125 @@ power-breakdown: scripts/power_breakdown.py
 	$(SIGNOFF) run signoff/$(POWER_CONFIG).toml --only power --out $(POWER_BREAKDOWN_DIR)/$(POWER_CONFIG)
 	python3 scripts/power_breakdown.py --run $(POWER_BREAKDOWN_DIR)/$(POWER_CONFIG) --level $(POWER_LEVEL) \
 	  --netlist $(POWER_BREAKDOWN_DIR)/$(POWER_CONFIG)/layout/final.v | tee $(POWER_BREAKDOWN_DIR)/$(POWER_CONFIG).txt
+
+# RELEASES 1.6 AND 1.7: STATUS READS IN A CORE RESET
+# ECO 3 on the two parts that are handed over: release 1.6 on release 1.5's
+# top and release 1.7 on release 1.3's top. The slices are those of releases
+# 1.5 and 1.2, and releases 1.0 to 1.5 stay as they are built.
+ECO3_CHECKS := $(ECO3_DIR)/checks
+ECO3_LP_CHECKS := $(ECO3_LP_DIR)/checks
+
+.PHONY: eco3-layouts flat-timing-eco3 flat-timing-eco3-lp check-noc-eco3 check-noc-eco3-lp clock-tree-eco3 \
+  clock-tree-eco3-lp ir-sum-eco3 ir-sum-eco3-lp
+eco3-layouts: layouts lp-layouts
+	$(MAKE) --no-print-directory eco3-src synth-eco3 eco3 eco3-lp
+
+flat-timing-eco3:
+	TOP_RUN=eca_top_eco3 SLICE_RUN=eca_slice_spares $(MAKE) --no-print-directory flat-timing \
+	  TOP_LAYOUT_DIR=$(ECO3_PNR) SLICE_LAYOUT_DIR=$(SPARE_SLICE) CHECKS_DIR=$(ECO3_CHECKS)
+
+flat-timing-eco3-lp:
+	TOP_RUN=eca_top_1100lp_eco3 SLICE_RUN=eca_slice_1100lp $(MAKE) --no-print-directory flat-timing \
+	  TOP_LAYOUT_DIR=$(ECO3_LP_PNR) SLICE_LAYOUT_DIR=$(LP_SPARE_SLICE) CHECKS_DIR=$(ECO3_LP_CHECKS) \
+	  FLAT_SDC=constraints/eca_top_1100.sdc
+
+check-noc-eco3:
+	$(MAKE) --no-print-directory check-noc TOP_LAYOUT_DIR=$(ECO3_PNR) CHECKS_DIR=$(ECO3_CHECKS)
+
+check-noc-eco3-lp:
+	$(MAKE) --no-print-directory check-noc TOP_LAYOUT_DIR=$(ECO3_LP_PNR) CHECKS_DIR=$(ECO3_LP_CHECKS)
+
+clock-tree-eco3:
+	@mkdir -p $(ECO3_CHECKS)
+	$(call spare_clock_tree,eca_top,$(ECO3_PNR),$(ECO3_CHECKS))
+
+clock-tree-eco3-lp:
+	$(lp_make) GRADE_TOP=$(ECO3_LP_PNR) GRADE_CHECKS=$(ECO3_LP_CHECKS) clock-trees-1100
+
+# The static drops of slice and top add up per rail, as for the grade.
+# $(1) slice run, $(2) top run, $(3) folder
+define ir_sum_release
+	@mkdir -p $(3)
+	set -o pipefail; $(PYTHON_EXE) scripts/ir_sum.py --slice-report $(SIGNOFF_OUT)/$(1)/report.json \
+	  --top-report $(SIGNOFF_OUT)/$(2)/report.json --limit-pct $(IR_LIMIT_PCT) | tee $(3)/ir_sum.txt
+endef
+
+ir-sum-eco3: scripts/ir_sum.py
+	$(call ir_sum_release,eca_slice_spares,eca_top_eco3,$(ECO3_CHECKS))
+
+ir-sum-eco3-lp: scripts/ir_sum.py
+	$(call ir_sum_release,eca_slice_1100lp,eca_top_1100lp_eco3,$(ECO3_LP_CHECKS))
+
+# HAND-OFF OF RELEASES 1.6 AND 1.7
+# The views of each part, built and read back as its start release's are,
+# in a folder of their own. ECO 3 used no spare, so the inventories are
+# those of the start releases.
+ECO3_LP_HANDOFF := HANDOFF_DIR=$(ECO3_LP_DIR)/handoff HANDOFF_WORK_DIR=$(ECO3_LP_DIR)/handoff_work \
+  HANDOFF_SDC_SUFFIX=_1100 HANDOFF_SLICE_FINAL=$(LP_SPARE_SLICE)/15_final HANDOFF_SLICE_GDS=$(LP_SPARE_SLICE)/eca_slice.gds \
+  HANDOFF_SLICE_VIEW_DIR=$(LP_SPARE_SLICE)/views HANDOFF_SLICE_RUN=eca_slice_1100lp \
+  HANDOFF_TOP_FINAL=$(ECO3_LP_PNR)/15_final HANDOFF_TOP_GDS=$(ECO3_LP_PNR)/eca_top.gds HANDOFF_TOP_RUN=eca_top_1100lp_eco3 \
+  'HANDOFF_INVENTORIES=$(LP_SPARE_SLICE)/eca_slice_spares.csv $(LP_SPARE_TOP)/eca_top_spares.csv' \
+  'HANDOFF_RELEASE=release 1.6 (status reads in a core reset, on release 1.5)'
+ECO3_HANDOFF := HANDOFF_DIR=$(ECO3_DIR)/handoff HANDOFF_WORK_DIR=$(ECO3_DIR)/handoff_work \
+  HANDOFF_TOP_FINAL=$(ECO3_PNR)/15_final HANDOFF_TOP_GDS=$(ECO3_PNR)/eca_top.gds HANDOFF_TOP_RUN=eca_top_eco3 \
+  'HANDOFF_INVENTORIES=$(SPARE_SLICE)/eca_slice_spares.csv $(ECO2_PNR)/eca_top_spares.csv' \
+  'HANDOFF_RELEASE=release 1.7 (status reads in a core reset, on release 1.3)'
+
+.PHONY: handoff-1.6 handoff-1.7 eco3-lp-handoff
+handoff-1.6:
+	$(lp_make) eco3-lp-handoff
+
+eco3-lp-handoff:
+	$(grade_make) $(ECO3_LP_HANDOFF) handoff handoff-check
+
+handoff-1.7:
+	$(MAKE) --no-print-directory $(ECO3_HANDOFF) handoff handoff-check
+
+# CLOSE-UPS OF ECO 3
+# The added cells in the west column of each part's top, over the cells and M1.
+# $(1) picture, $(2) layout folder, $(3) slice LEF, $(4) area in um
+define eco3_picture
+$(1): $(2)/15_final.odb flow/image.tcl
+	@mkdir -p $$(@D)
+	DESIGN_NAME=eca_top RESULTS_DIR=$(2) IMAGE_STAGE=15_final IMAGE_SUPPLY=0 BLOCK_LEFS=$(3) \
+	  IMAGE_LAYERS="M1" IMAGE_HIGHLIGHT='eco3_*' IMAGE_AREA="$(4)" IMAGE_RESOLUTION=0.08 \
+	  QT_QPA_PLATFORM=offscreen IMAGE_FILE=$$@ $(OPENROAD) -exit flow/image.tcl >$$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+ECO3_PICTURES := $(ECO3_LP_DIR)/pictures/eca_top_1100lp_eco3_added.png $(ECO3_DIR)/pictures/eca_top_eco3_added.png
+$(eval $(call eco3_picture,$(word 1,$(ECO3_PICTURES)),$(ECO3_LP_PNR),$(LP_SPARE_SLICE)/views/eca_slice.lef,0 45 40 100))
+$(eval $(call eco3_picture,$(word 2,$(ECO3_PICTURES)),$(ECO3_PNR),$(SPARE_SLICE_LEF),0 125 40 190))
+
+.PHONY: eco3-pictures
+eco3-pictures: $(ECO3_PICTURES)
+
+# STATUS READ TEST OF RELEASES 1.6 AND 1.7
+# Release 1.3's and release 1.5's RTL hold a status read for the whole core
+# reset, so the bench of ECO 3 must fail on both.
+ECO3_REFUSE_DIR := $(ECO3_DIR)/refuses
+ECO3_BENCH = $(ECO3_SRC)/tb/cell_models.sv $(ECO3_SRC)/tb/eca_ref_pkg.sv $(ECO3_SRC)/tb/eca_tb.sv
+ECO3_REFUSAL := read of [A-Z_]+ [(][0-9a-f]{3}[)] in the core reset took [0-9]+ wait states, expected at most 16
+
+# $(1) folder, $(2) RTL files
+define eco3_refuse_bench
+$(1)/Veca_tb: $(ECO3_SRC)/patched $(ECO2_SRC)/patched
+	@mkdir -p $$(@D)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module eca_tb -Mdir $$(@D) $(2) $(ECO3_BENCH) >$$(@D).log 2>&1 || { tail -20 $$(@D).log; exit 1; }
+endef
+$(eval $(call eco3_refuse_bench,$(ECO3_REFUSE_DIR)/release_1.3,$(ECO2_FILES)))
+$(eval $(call eco3_refuse_bench,$(ECO3_REFUSE_DIR)/release_1.5,$(call design_files,eca_top_1100lp)))
+
+# $(1) release, $(2) clock period in ns
+define eco3_refusal
+	$(ECO3_REFUSE_DIR)/release_$(1)/Veca_tb +test=reset_core_reads +seed=1 +period_ns=$(2) \
+	  >$(ECO3_REFUSE_DIR)/release_$(1).txt 2>&1 || true
+	grep -m1 -E '$(ECO3_REFUSAL)' $(ECO3_REFUSE_DIR)/release_$(1).txt
+	grep -v '^- ' $(ECO3_REFUSE_DIR)/release_$(1).txt | tail -n 1 | grep -x 'BENCH FAIL'
+endef
+
+.PHONY: bench-eco3-refuses bench-eco3-refuses-lp
+bench-eco3-refuses: $(ECO3_REFUSE_DIR)/release_1.3/Veca_tb
+	$(call eco3_refusal,1.3,1.0)
+
+bench-eco3-refuses-lp: $(ECO3_REFUSE_DIR)/release_1.5/Veca_tb
+	$(call eco3_refusal,1.5,0.909)

@@ -17,7 +17,9 @@ both layouts byte for byte and passed again, with the release bars applied
 (the run table, Runs, and the run record "Release run of 1.0"). Figures
 below come from those runs unless another source is named.
 
-Release 1.3 is the block to integrate. It is release 1.2 with one register
+Releases 1.6 (1.1 GHz) and 1.7 (1.0 GHz) are the parts to integrate
+(section Status reads in a core reset). Release 1.7 is release 1.3 with one
+functional ECO on its top. Release 1.3 is release 1.2 with one register
 change made in metal: a write to a read-only register answers ERROR, and ID
 reads 0x45434132 (Njombe-ECA interface, section Registers). Nine spares of
 the top's cluster ``spare_c12`` make the change, and only the V1, M2, V2 and
@@ -102,6 +104,26 @@ for the chip grid. Both figures rest on the SRAM model.
 back as ``make handoff-check`` does for release 1.3 (run record "Release run
 of 1.4"). The manifests name release 1.4 and the runs ``eca_slice_1100`` and
 ``eca_top_1100``.
+
+Status reads in a core reset
+----------------------------
+
+Releases 1.6 and 1.7 are the parts to integrate: release 1.6 is release 1.5
+for a 1.1 GHz part, and release 1.7 is release 1.3 for a 1.0 GHz part. Each
+is its start release with one functional ECO on the top. A read of STATUS,
+DEFER_HWM or a counter in a core reset now completes at once and reads 0,
+where the start releases hold ``ahb_hreadyout`` low until the first
+snapshot after the reset (Njombe-ECA interface, section Registers). A chip
+that keeps release 1.3 or 1.5 must not read these registers while ``rst_n``
+is low, or the AHB-Lite layer stalls for the whole core reset.
+
+The ECO adds 40 cells in free sites beside the AHB slave in the west column
+and moves no cell, pin, port or clock cell, so the outline, pins, NoC
+tracks, power hook-up, clocks, resets, scan chains and spare fields of the
+start release hold unchanged, as do its slice and constraints. Every
+changed path is on ``hclk``. ``make handoff-1.6`` and ``make handoff-1.7``
+write each part's views into ``build/eco3_1100lp/handoff/`` and
+``build/eco3/handoff/`` and read them back.
 
 The low-power revision of the grade
 -----------------------------------

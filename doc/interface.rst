@@ -13,7 +13,9 @@ tables below give the same figures.
 Release 1.4 is a 1.1 GHz grade of release 1.3. Every figure here in
 cycles, the latencies, throughput, ready-to-valid behaviour and reset
 lengths included, holds for it unchanged, and the reset lengths count cycles
-of its faster ``clk``.
+of its faster ``clk``. Release 1.5 is a low-power revision of that grade.
+Releases 1.6 (on release 1.5) and 1.7 (on release 1.3) change only the reads
+of status registers in a core reset (section Registers).
 
 Ports of eca_top
 ----------------
@@ -374,8 +376,10 @@ From release 1.3 on, a write to a read-only register (ID, STATUS, DEFER_HWM or
 any counter) gets the same ERROR response and changes nothing. A write to
 CONFIG answers OKAY. Up to release 1.2, writes to read-only registers are
 ignored with OKAY. ``ahb_hburst`` and
-``ahb_hprot`` are not used. ``ahb_hreadyout`` is high whenever the slave has no
-transfer in progress, also during reset.
+``ahb_hprot`` are not used. A transfer that need not wait for a snapshot (see
+below) completes after one wait state, in the second cycle of its data phase.
+``ahb_hreadyout`` is high whenever the slave has no transfer in progress, also
+during reset.
 
 .. list-table::
    :header-rows: 1
@@ -451,14 +455,24 @@ pause, so a read returns a snapshot taken at most 40 ns before the start of
 its data phase. If ``hclk`` stops, a read whose data phase starts in the
 first 16 ``hclk`` cycles after it restarts can return the snapshot taken
 before the stop.
-After either reset, a read of these registers is held with wait states until
-the first snapshot taken after that reset has arrived.
+
+While the core domain is in reset, a read of these registers does not wait
+for a snapshot and returns 0, their value in the core during the reset. This
+holds for every read whose data phase starts from 20 ns after ``rst_n`` falls
+until ``rst_n`` rises. A read in the first 20 ns can still return the last
+snapshot taken before the reset. Once a reset of either domain has ended, a
+read of these registers is held with wait states until the first snapshot
+taken after that reset has arrived, which is at most 40 ns after ``rst_n``
+and ``hresetn`` are both high. This is the behaviour of releases 1.6 and
+1.7. Up to release 1.5, a read of these registers in a core reset is held
+until the first snapshot after that reset has arrived.
 
 A write of CONFIG reaches the core by the same kind of handshake and takes
 effect at the ``dsc_`` ports within 30 ns of the start of the write's data
 phase.
 
-The 30 ns and 40 ns bounds, here and in Resets, are for ``hclk`` at 400 MHz.
+The 20 ns, 30 ns and 40 ns bounds, here and in Resets, are for ``hclk`` at
+400 MHz.
 Below 400 MHz they grow in proportion to the ``hclk`` period.
 
 Resets

@@ -1044,3 +1044,82 @@ without pairing its registers. A CRC over the write register's aligned
 beats was also tried. It gave 3,048 um2 (49.9%), below the band, needed the
 verdicts a cycle later and no longer checks over half beats, as the
 slice's data flow above has it, so it was not taken.
+
+Status reads in a core reset
+----------------------------
+
+Releases 1.6 and 1.7 change one behaviour of the AHB slave. Up to release
+1.5 a read of STATUS, DEFER_HWM or a counter waited for a valid snapshot,
+and the snapshot flag is cleared while the synchronized ``core_up`` is low,
+so a read issued in a core reset held ``ahb_hreadyout`` low until the first
+snapshot after the reset, for the whole reset. The interface sets no
+maximum on a core reset, and a master that releases ``rst_n`` over the same
+AHB-Lite layer would never get the bus back. The AMBA AHB-Lite
+specification asks a slave for at most 16 wait states.
+
+Now such a read is performed while the synchronized ``core_up`` is low, and
+reads 0, which is the value of every status register in the core during
+its reset (Njombe-ECA interface, section Registers). The perform term takes
+``snapshot_valid || !core_up_sync`` in place of ``snapshot_valid``, and the
+read data register takes 0 for a word from STATUS on while
+``snapshot_valid`` is low. A read performed with the flag low is one in a
+core reset, because the flag gates every other one, so the zero needs no
+second reset term. The read then completes after one wait state, as a read
+of ID does.
+
+The window follows from the crossing. ``rst_n`` reaches the core's logic at
+the second ``clk`` edge, ``core_up`` falls at the third, and the ``hclk``
+synchronizer passes it two edges later, with the snapshot flag cleared one
+edge after that. That is at most 3 ``clk`` and 4 ``hclk`` periods, 13 ns at
+1.0 GHz and 400 MHz, so every read whose data phase starts 20 ns after
+``rst_n`` falls reads 0. After the reset, ``core_up`` rises at the third
+``clk`` edge and the core starts a snapshot at once, because both handshake
+ends were idled by the reset. The request crosses in two ``hclk`` edges and
+is captured at the third, so a read waits at most about 12 ns, within the
+40 ns that the interface allows.
+
+Both parts that are handed over take the change as ECO 3, one RTL patch
+(``eco/eco3/registers.patch``) made on two final tops by one script
+(``eco/eco3/status_reads.tcl``): release 1.6 on release 1.5's top and
+release 1.7 on release 1.3's top. Releases 1.3 and 1.5 stay as they are
+built and carry the fault.
+
+Gates
+~~~~~
+
+In both netlists the snapshot flag's register drives an inverter whose
+output reaches the flag's own next state (an AO32) and the perform term (an
+AO221 in release 1.3's top, three inputs of an AO331 in release 1.5's). The
+script finds those loads through buffers and inverters, leaves the one that
+makes the flag's next state, and moves the others to the new term.
+
+.. list-table:: Cells of ECO 3, all RVT
+   :header-rows: 1
+
+   * - Cells
+     - Function
+     - Inputs
+   * - INVx1, OR2x2
+     - ``status_ready``, the flag ORed with the core in reset
+     - flag register's QN, ``u_core_up_sync`` second stage's QN
+   * - NAND4xp25
+     - a word from STATUS on
+     - QN of ``word_q[4:1]``
+   * - NAND2xp5
+     - ``keep``, low for such a word without a valid snapshot
+     - the NAND4, flag register's QN
+   * - 4 BUFx2
+     - ``keep`` for eight data registers each
+     - ``keep``
+   * - 32 AND2x2
+     - data ANDed with ``keep``, at each ``ahb_hrdata`` register's D pin
+     - old D net, a ``keep`` buffer
+
+The 40 cells go into free sites beside their registers in the west column,
+79 nets change, and no cell, pin, port or clock cell moves. A read bit
+needs an AND function of its own, 32 in all, and a spare cluster holds two
+or three (its AO22, and a NAND2 or NOR2 with an inverter), so the change
+would use more than ten clusters of the west column. New cells in free
+sites, as in ECO 1, keep the spare field whole for later changes.
+Every changed path is on ``hclk`` (2.5 ns), with more than 900 ps of setup
+slack at SS, so no ``clk`` path and no figure of the ``clk`` tree changes.
