@@ -28,7 +28,7 @@
                            && (!rst_n || core_reset_rise < core_reset_fall || ahb_data_start < core_reset_rise + 2.0);
      bit [31:0]   value = t.rdata;
      longint      low;
-@@ -2446,6 +2451,175 @@
+@@ -2446,6 +2451,221 @@
      wait_quiet();
    endtask
  
@@ -39,7 +39,27 @@
 +  // READ_WAITS wait states, the status words and counters with 0. Up to
 +  // release 1.5 those reads were held until the first snapshot after the
 +  // reset. The reset ends with a read of a status word in its first hclk
-+  // cycle, which must read 0 within the same bound.
++  // cycle, and short resets follow, each with such a read one cycle later
++  // than the one before. Every one must read 0 within the same bound.
++
++  // A core reset at the minimum length, released in step with hclk. The
++  // address phase of t comes in the hclk cycle that begins delay cycles
++  // after the release.
++  task automatic core_reset_read(int delay, ahb_transfer t);
++    @(posedge clk);
++    #(clk_period * (0.05 + 0.9 * ($urandom_range(1000) / 1000.0)));
++    rst_n = 1'b0;
++    repeat (RESET_CYCLES) @(posedge clk);
++    @(posedge hclk);
++    #(hclk_period * 0.3);
++    rst_n = 1'b1;
++    repeat (delay) begin
++      @(posedge hclk);
++      #(hclk_period * 0.3);
++    end
++    first_access(t);
++  endtask
++
 +  task automatic test_reset_core_reads();
 +    localparam real RESET_LENGTH = 20000.0;   // ns
 +    localparam real READ_START   = 250.0;     // ns after rst_n falls
@@ -51,6 +71,9 @@
 +    eca_item     item;
 +    eca_item     hit;
 +    real         fall;
++    bit          placed;
++    string       when;
++    int          slowest;
 +    int          usual[2];                    // wait states of ID and CONFIG before the reset
 +    int          fewest = FOREVER;
 +    int          most = 0;
@@ -106,26 +129,18 @@
 +      usual[i] = t.waits;
 +    end
 +
-+    // The reset ends in step with hclk, so that the next read can be placed
-+    // in the first cycle after it.
++    // The reset ends in step with hclk, so that a read can be placed in the
++    // first cycle after it. It ends on time even while a read is held.
 +    @(posedge clk);
 +    #(clk_period * (0.05 + 0.9 * ($urandom_range(1000) / 1000.0)));
 +    rst_n = 1'b0;
 +    fall = $realtime;
-+    first = ahb_new(1'b0, 12'h008 + 12'(4 * $urandom_range(17)));
 +    fork
 +      begin
 +        #(RESET_LENGTH);
 +        @(posedge hclk);
 +        #(hclk_period * 0.3);
 +        rst_n = 1'b1;
-+        if (ahb_address_phase == null && ahb_data_phase == null && ahb_q.size() == 0)
-+          first_access(first);
-+        else begin
-+          note($sformatf("the bus is busy as the core reset ends, so the read of %s waits for it",
-+                         register_name(first.address)));
-+          ahb_issue(first, 1'b1);
-+        end
 +      end
 +    join_none
 +
@@ -158,12 +173,20 @@
 +                   words.size() - missed, READ_START, fewest, most));
 +
 +    // the first cycle after the reset, then every register again
-+    while (!first.done && !first.aborted)
-+      @(posedge hclk);
++    first = ahb_new(1'b0, 12'h008 + 12'(4 * $urandom_range(17)));
++    placed = !rst_n;
++    if (placed) begin
++      @(posedge rst_n);
++      first_access(first);
++      when = "in the first hclk cycle after it";
++    end else begin
++      ahb_issue(first, 1'b1);
++      when = "once the bus was free";
++    end
 +    check_okay_cycles(first, $sformatf("read of %s (%h) after the core reset", register_name(first.address),
 +                                       first.address));
-+    note($sformatf("rst_n low for %0.1f ns, read of %s in the first hclk cycle after it took %0d wait states",
-+                   core_reset_rise - fall, register_name(first.address), first.waits));
++    note($sformatf("rst_n low for %0.1f ns, read of %s %s took %0d wait states", core_reset_rise - fall,
++                   register_name(first.address), when, first.waits));
 +    if (first.waits > READ_WAITS)
 +      fail($sformatf("read of %s (%h) in the first cycle after the core reset took %0d wait states, expected at most %0d",
 +                     register_name(first.address), first.address, first.waits, READ_WAITS));
@@ -189,6 +212,29 @@
 +    end
 +    note($sformatf("reads of every register after the core reset took %0d to %0d wait states", fewest, most));
 +
++    // a read 0 to READ_WAITS - 1 hclk cycles after a short core reset
++    most = 0;
++    slowest = 0;
++    for (int delay = 0; delay < READ_WAITS; delay++) begin
++      t = ahb_new(1'b0, 12'h008 + 12'(4 * $urandom_range(17)));
++      core_reset_read(delay, t);
++      check_okay_cycles(t, $sformatf("read of %s (%h) %0d hclk cycles after a core reset", register_name(t.address),
++                                     t.address, delay));
++      if (t.waits > READ_WAITS)
++        fail($sformatf("read of %s (%h) %0d hclk cycles after a core reset took %0d wait states, expected at most %0d",
++                       register_name(t.address), t.address, delay, t.waits, READ_WAITS));
++      if (t.rdata !== 32'h0)
++        fail($sformatf("read of %s (%h) %0d hclk cycles after a core reset returned %h, expected 0",
++                       register_name(t.address), t.address, delay, t.rdata));
++      if (t.waits > most) begin
++        most = t.waits;
++        slowest = delay;
++      end
++      #(RESEND_DELAY);
++    end
++    note($sformatf("reads 0 to %0d hclk cycles after a short core reset took at most %0d wait states, at %0d cycles",
++                   READ_WAITS - 1, most, slowest));
++
 +    // traffic after the reset
 +    check_config_agreement();
 +    queue_traffic(3);
@@ -204,11 +250,51 @@
    task automatic test_reset_ahb();
      bit [31:0]   value;
      ahb_transfer t;
-@@ -3083,6 +3257,7 @@
-       "backpressure": test_backpressure();
-       "ahb":          test_ahb();
-       "reset_core":   test_reset_core();
-+      "reset_core_reads": test_reset_core_reads();
-       "reset_ahb":    test_reset_ahb();
-       "reset_both":   test_reset_both();
-       "start":        test_start();
+@@ -3073,26 +3293,29 @@
+     finish_run();
+   end
+ 
++  // Each test runs in a process of its own, which keeps the simulator's C++
++  // for the calling process small enough to compile in minutes.
+   task automatic run_test(string name);
+     case (name)
+-      "workload":     test_workload();
+-      "masks":        test_masks();
+-      "errors":       test_errors();
+-      "conflicts":    test_conflicts();
+-      "limits":       test_limits();
+-      "backpressure": test_backpressure();
+-      "ahb":          test_ahb();
+-      "reset_core":   test_reset_core();
+-      "reset_ahb":    test_reset_ahb();
+-      "reset_both":   test_reset_both();
+-      "start":        test_start();
+-      "random":       test_random();
+-      "pacing":       test_pacing();
+-      "sector_retry": test_sector_retry();
+-      "done_credit":  test_done_credit();
+-      "ahb_alone":    test_ahb_alone();
+-      "registers":    test_registers();
+-      "saturation":   test_saturation();
++      "workload":     fork test_workload(); join
++      "masks":        fork test_masks(); join
++      "errors":       fork test_errors(); join
++      "conflicts":    fork test_conflicts(); join
++      "limits":       fork test_limits(); join
++      "backpressure": fork test_backpressure(); join
++      "ahb":          fork test_ahb(); join
++      "reset_core":   fork test_reset_core(); join
++      "reset_core_reads": fork test_reset_core_reads(); join
++      "reset_ahb":    fork test_reset_ahb(); join
++      "reset_both":   fork test_reset_both(); join
++      "start":        fork test_start(); join
++      "random":       fork test_random(); join
++      "pacing":       fork test_pacing(); join
++      "sector_retry": fork test_sector_retry(); join
++      "done_credit":  fork test_done_credit(); join
++      "ahb_alone":    fork test_ahb_alone(); join
++      "registers":    fork test_registers(); join
++      "saturation":   fork test_saturation(); join
+       default:        fail($sformatf("no test named %s", name));
+     endcase
+   endtask
