@@ -931,7 +931,7 @@ eco3-pictures: $(ECO3_PICTURES)
 # reset, so the bench of ECO 3 must fail on both.
 ECO3_REFUSE_DIR := $(ECO3_DIR)/refuses
 ECO3_BENCH = $(ECO3_SRC)/tb/cell_models.sv $(ECO3_SRC)/tb/eca_ref_pkg.sv $(ECO3_SRC)/tb/eca_tb.sv
-ECO3_REFUSAL := read of [A-Z_]+ [(][0-9a-f]{3}[)] in the core reset took [0-9]+ wait states, expected at most 16
+ECO3_REFUSAL := read of [A-Z_]+( of slice [0-3])? [(][0-9a-f]{3}[)] in the core reset took [0-9]+ wait states, expected at most 16
 
 # $(1) folder, $(2) RTL files
 define eco3_refuse_bench

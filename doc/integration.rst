@@ -464,8 +464,8 @@ interface specification, section Registers):
   after ``hclk`` restarts it can return one taken before ``hclk`` stopped.
 * that the counters move with the completions. A chunk can be counted before
   its DONE leaves while ``cpl_ready`` is low.
-* that a read completes without wait states after either reset. It is held
-  until the first snapshot after that reset has arrived.
+* that a read completes without wait states after either reset. It can be
+  held until the first snapshot after that reset has arrived.
 
 Scan
 ----

@@ -460,11 +460,13 @@ While the core domain is in reset, a read of these registers does not wait
 for a snapshot and returns 0, their value in the core during the reset. This
 holds for every read whose data phase starts from 20 ns after ``rst_n`` falls
 until ``rst_n`` rises. A read in the first 20 ns can still return the last
-snapshot taken before the reset. Once a reset of either domain has ended, a
-read of these registers is held with wait states until the first snapshot
-taken after that reset has arrived, which is at most 40 ns after ``rst_n``
-and ``hresetn`` are both high. This is the behaviour of releases 1.6 and
-1.7. Up to release 1.5, a read of these registers in a core reset is held
+snapshot taken before the reset. After a reset of either domain, a read of
+these registers returns the values after the reset. It completes at once
+with 0 while the AHB side still sees the core in reset, for a few cycles
+after ``rst_n`` rises, and is otherwise held with wait states until the
+first snapshot taken after the reset has arrived, at most 40 ns after
+``rst_n`` and ``hresetn`` are both high. This is the behaviour of releases
+1.6 and 1.7. Up to release 1.5, a read of these registers in a core reset is held
 until the first snapshot after that reset has arrived.
 
 A write of CONFIG reaches the core by the same kind of handshake and takes

@@ -1072,9 +1072,10 @@ the second ``clk`` edge, ``core_up`` falls at the third, and the ``hclk``
 synchronizer passes it two edges later, with the snapshot flag cleared one
 edge after that. That is at most 3 ``clk`` and 4 ``hclk`` periods, 13 ns at
 1.0 GHz and 400 MHz, so every read whose data phase starts 20 ns after
-``rst_n`` falls reads 0. After the reset, ``core_up`` rises at the third
-``clk`` edge and the core starts a snapshot at once, because both handshake
-ends were idled by the reset. The request crosses in two ``hclk`` edges and
+``rst_n`` falls reads 0. After the reset, reads still complete with 0 until the synchronized
+``core_up`` rises, which is right because the core's registers start from
+0. ``core_up`` rises at the third ``clk`` edge and the core starts a
+snapshot at once, because both handshake ends were idled by the reset. The request crosses in two ``hclk`` edges and
 is captured at the third, so a read waits at most about 12 ns, within the
 40 ns that the interface allows.
 
