@@ -641,6 +641,83 @@ extraction.
      - 0 router violations
      - 19,007 synthesized, 29,913 placed, 660 spares
      - 
+   * - eco3-equiv-1
+     - cd962b4's files before commit
+     - ``eca_top_1100lp_eco3``
+     - ECO 3 on release 1.5's top, ``--only equiv,rtl,frozen``: all three PASS; 2,742 outputs and 6,310 registers proved equal to the patched synthesis; 0 changes to ports, pins, outline, clock tree and placement
+     - 
+     - 
+     - 
+     - none
+     - 0 router violations
+     - 40 cells added, 79 nets
+     - 
+   * - eco3-signoff-1
+     - cd962b4's files before commit
+     - ``eca_slice_1100lp``
+     - SIGNOFF PASS (30 checks), figures equal to lp-signoff-2's, the slice for release 1.6's top
+     - +35.9
+     - 0
+     - +10.4
+     - none
+     - 0 router violations
+     - 20,810 synthesized, 26,285 placed
+     - 51.7% at the floorplan
+   * - eco3-signoff-1
+     - cd962b4's files before commit
+     - ``eca_slice_spares``
+     - SIGNOFF PASS (30 checks), the slice for release 1.7's top
+     - +90.6
+     - 0
+     - +9.3
+     - none
+     - 0 router violations
+     - 21,013 synthesized, 26,315 placed
+     - 
+   * - eco3-signoff-1
+     - cd962b4's files before commit, first bench patch
+     - ``eca_top_1100lp_eco3``
+     - SIGNOFF PASS (30 checks), 319.90 mW, IR 1.957% / 1.937%; bench check 1,959 s (its compile about 20 minutes)
+     - +29.8
+     - 0
+     - +7.6
+     - none
+     - 0 router violations
+     - 19,025 synthesized, 40 added
+     - 
+   * - eco3-pre
+     - cd962b4's files before commit, first bench patch
+     - ``eca_top_eco3``
+     - stopped after its layout checks: ``grid`` FAIL, 153,814 supply pins of restored decaps and fillers on no net; equiv, frozen, slack, lvs PASS
+     - +26.1
+     - 0
+     - 
+     - none
+     - 0 router violations
+     - 40 added
+     - 
+   * - eco3-signoff-2
+     - e6ce357 (record rows of the working tree)
+     - ``eca_top_1100lp_eco3``
+     - SIGNOFF PASS (30 checks), 319.90 mW of 326.0, IR 1.957% / 1.937%, 30/30 and 20/20 mutants; bench check 508 s
+     - +29.8
+     - 0
+     - +7.6
+     - none
+     - 0 router violations
+     - 19,025 synthesized, 40 added, 79 nets
+     - 
+   * - eco3-signoff-2
+     - e6ce357 (record rows of the working tree)
+     - ``eca_top_eco3``
+     - SIGNOFF PASS (30 checks), 312.46 mW, IR 1.886% / 1.866%, 30/30 and 20/20 mutants
+     - +26.1
+     - 0
+     - +9.9
+     - none
+     - 0 router violations
+     - 18,908 synthesized, 40 added, 86 nets
+     - 
 
 place-1 ran ``make SYNTH_DIR=build/rec/synth PNR_DIR=build/rec/pnr platform
 synth-slice place-slice slice-views synth-top place-top`` with the working
@@ -746,3 +823,7 @@ The runs lp-base-slice, lp-base-top, lp-a to lp-d, lp-signoff-1 and
 lp-signoff-2 of the grade's low-power revision are recorded in "Release
 1.5: power recovery on the grade", and the clean-clone runs release-1.5 and
 release-1.5b in "Release run of 1.5".
+
+The runs eco3-equiv-1, eco3-signoff-1, eco3-pre and eco3-signoff-2 of
+releases 1.6 and 1.7 are recorded in "Releases 1.6 and 1.7: status reads in
+a core reset".

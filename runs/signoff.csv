@@ -106,6 +106,22 @@ eca_top_1100lp,stdcell_power_mw,13.3193
 eca_top_1100lp,synth_cells,19007
 eca_top_1100lp,timed_endpoints,34230
 eca_top_1100lp,wire_length_um,534815
+eca_top_1100lp_eco3,bench_chunk_cycles,261
+eca_top_1100lp_eco3,bench_sector_latency,8
+eca_top_1100lp_eco3,cell_area_um2,4658.95
+eca_top_1100lp_eco3,core_area_um2,81939.5
+eca_top_1100lp_eco3,die_area_um2,83193.7
+eca_top_1100lp_eco3,excepted_endpoints,2200
+eca_top_1100lp_eco3,exceptions,10
+eca_top_1100lp_eco3,hold_slack_ns,0.007577
+eca_top_1100lp_eco3,max_delays_ns,13.409
+eca_top_1100lp_eco3,period_ns,0.909
+eca_top_1100lp_eco3,power_mw,319.905
+eca_top_1100lp_eco3,setup_slack_ns,0.029785
+eca_top_1100lp_eco3,stdcell_power_mw,13.3196
+eca_top_1100lp_eco3,synth_cells,19025
+eca_top_1100lp_eco3,timed_endpoints,34230
+eca_top_1100lp_eco3,wire_length_um,534977
 eca_top_eco1,bench_chunk_cycles,261
 eca_top_eco1,bench_sector_latency,8
 eca_top_eco1,cell_area_um2,4565.57
@@ -136,6 +152,21 @@ eca_top_eco2,setup_slack_ns,0.026105
 eca_top_eco2,synth_cells,19222
 eca_top_eco2,timed_endpoints,34226
 eca_top_eco2,wire_length_um,533226
+eca_top_eco3,bench_chunk_cycles,261
+eca_top_eco3,bench_sector_latency,8
+eca_top_eco3,cell_area_um2,4631.86
+eca_top_eco3,core_area_um2,81939.5
+eca_top_eco3,die_area_um2,83193.7
+eca_top_eco3,excepted_endpoints,2200
+eca_top_eco3,exceptions,10
+eca_top_eco3,hold_slack_ns,0.009946
+eca_top_eco3,max_delays_ns,13.5
+eca_top_eco3,period_ns,1
+eca_top_eco3,power_mw,312.459
+eca_top_eco3,setup_slack_ns,0.026051
+eca_top_eco3,synth_cells,18908
+eca_top_eco3,timed_endpoints,34226
+eca_top_eco3,wire_length_um,533406
 eca_top_spares,bench_chunk_cycles,261
 eca_top_spares,bench_sector_latency,8
 eca_top_spares,cell_area_um2,4628.49

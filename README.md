@@ -12,6 +12,17 @@ queue, and holds the AHB-Lite registers. It is built on ASAP7 at 1.0 GHz with
 
 <img src="runs/eca_top_routed.png" width="400" alt="Routed top up to M6, supply mesh hidden: west column, 2x2 slice array, crossing buffers in the channels, port strips">
 
+Releases 1.6 and 1.7 are the parts to hand over: release 1.6 for a 1.1 GHz
+part and release 1.7 for a 1.0 GHz part. Each is its start release (1.5 and
+1.3) with one functional ECO on the top, ECO 3, after which a read of
+STATUS, DEFER_HWM or a counter in a core reset completes after one wait
+state and reads 0, where releases up to 1.5 held the AHB-Lite bus until the
+reset had ended. Both gave SIGNOFF PASS at both levels in the working tree
+(slices in run eco3-signoff-1, tops in eco3-signoff-2) with all of their
+project checks.
+Releases 1.0 to 1.5 stay as built and carry that fault. No clean-clone
+release run with the release bars was made for 1.6 or 1.7 yet.
+
 Release 1.5 is a low-power revision of the 1.1 GHz grade, with the same
 function, clock, bench, outline and pins. It draws 319.90 mW on the
 workload against 326.0 mW allowed (release 1.4: 343.17 mW), each slice
@@ -82,6 +93,65 @@ the specification's estimate: the slice is 4% under it, and the top is over
 because of the 1,820 crossing buffers and 2,583 port buffers that the
 floorplan asks for, and 26% more logic of its own than the estimate.
 Nothing was added to reach a size.
+
+## Releases 1.6 and 1.7: status reads in a core reset
+
+Up to release 1.5 a read of STATUS, DEFER_HWM or a counter waited for the
+first snapshot after a core reset, so one issued while `rst_n` was low held
+`ahb_hreadyout` low for the whole reset (7,896 wait states in a 20 us
+reset), and a master that releases `rst_n` over the same layer would never
+get the bus back. ECO 3 performs such a read at once and returns 0, the
+registers' value in the core during its reset. After a reset has ended a
+read still waits for the first snapshot, at most 40 ns (interface, section
+Registers). The RTL and bench changes are patches in `eco/eco3/`, made on a
+copy of release 1.3's patched sources and on a copy of `rtl_1100lp/`, and
+each copy is synthesized like its part's top as the reference for
+equivalence. One script (`eco/eco3/status_reads.tcl`, with
+`eco/new_cells.tcl`) edits both final tops: 40 RVT cells in free sites
+beside the AHB slave, an OR of the snapshot flag with the synchronized core
+reset into the perform term and an AND at each read data register. No
+cell, pin, port or clock cell moves, and the slices are untouched. The
+configurations `signoff/eca_top_1100lp_eco3.toml` and
+`signoff/eca_top_eco3.toml` use the locked limits of their parts, a frozen
+table on the start release's final top and goals on the ECO's size and a
+2 ps timing margin. The plan's section Status reads in a core reset gives
+the gates and the window, the integration notes what it means for the chip,
+and the run record "Releases 1.6 and 1.7: status reads in a core reset"
+the runs.
+
+| Figure | Release 1.5 top | Release 1.6 top | Release 1.3 top | Release 1.7 top | Run |
+|---|---|---|---|---|---|
+| Status read in a 20 us core reset | 7,896 wait states | 1 wait state, reads 0 | 7,896 wait states | 1 wait state, reads 0 | bench `reset_core_reads`, `make bench-eco3-refuses-lp bench-eco3-refuses` |
+| Setup, all modes at SS | +28.9 ps | +29.8 ps | +26.1 ps | +26.1 ps | eco3-signoff-2 |
+| Hold, all modes at FF | +7.6 ps | +7.6 ps | +9.9 ps | +9.9 ps | eco3-signoff-2 |
+| Flat timing with the part's slice | +13.3 / +10.0 ps | +13.3 / +10.0 ps | +26.1 / +9.3 ps | +26.1 / +9.3 ps | `make flat-timing-eco3-lp flat-timing-eco3` |
+| Cells added, moved (goals 40, 0) | | 40, 0 | | 40, 0 | eco3-signoff-2 |
+| Nets rerouted (goal 100) | | 79 | | 86 | eco3-signoff-2 |
+| Power on the workload | 319.90 mW | 319.90 mW | 312.46 mW | 312.46 mW | eco3-signoff-2 |
+| Static IR drop, top (`VDD`), slice and top added | 1.957%, 2.701% | 1.957%, 2.701% | 1.886% | 1.886%, 2.556% | `make ir-sum-eco3-lp ir-sum-eco3` |
+| Coverage of lines and branches, mutants | 100%, 99.48%; 30/30, 20/20 | 100%, 99.48%; 30/30, 20/20 | 100%, 99.48%; 30/30, 20/20 | 100%, 99.48%; 30/30, 20/20 | eco3-signoff-2 |
+| Clock skew of the top's tree at SS | 27.5 ps | 27.5 ps | 14.1 ps | 14.1 ps | `make clock-tree-eco3-lp clock-tree-eco3` |
+
+- The 1.6 top's setup of +29.8 ps is on the same path as release 1.5's
+  +28.9 ps (`pdl_ready[1]` into slice 1), which the ECO did not touch;
+  sign-off gave release 1.5's top +28.9 ps again on this build.
+- The bench's new test `reset_core_reads` reads every register 250 ns into a
+  20 us core reset, once in the first `hclk` cycle after it and after short
+  resets at several distances from their end. Each read must complete
+  within 16 wait states, ID and CONFIG with their values and every other
+  word with 0. It fails on release 1.3's and release 1.5's RTL (`make
+  bench-eco3-refuses bench-eco3-refuses-lp`).
+- Releases 1.0 to 1.5 rebuild byte for byte (`make release-unchanged`, now
+  22 netlists and final DEFs with release 1.5's).
+- The sign-off draws of both releases put one mutant on the snapshot flag
+  (stuck at 0, caught) and none on the two new terms, which the test and
+  its failure on the start releases' RTL hold. The bench's messages print
+  times in ps under an "ns" label, and its model accepts a snapshot from
+  before the reset in the first 2 ns after `rst_n` rises; the new test
+  checks its own reads for exactly 0.
+- The views of both releases (`make handoff-1.6 handoff-1.7`, 68 a level)
+  were built and read back equal to sign-off in the working tree, so their
+  manifests name e6ce357 and ac11bd8 as dirty.
 
 ## Release 1.5: power recovery on the 1.1 GHz grade
 
@@ -417,13 +487,24 @@ To rebuild and hand off from a clean checkout:
   two configurations; those of releases 1.0 to 1.4 were not signed off
   again (their netlists and DEFs are byte for byte those of run
   release-1.4).
-- CI runs the bench and early sign-off of the grade's low-power revision
-  beside the release ones, in place of the grade's, and the sector CRC
-  check with its refusal. On a clean clone of dc22114 with the machine
-  otherwise idle it took 1,142 s and 1,076 s in two runs (88f252d: 1,063 s
-  beside the release run), close to the 20 minutes. The four benches,
-  which run side by side, set that time.
-
+- Releases 1.6 and 1.7: releases 1.0 to 1.5 carry the status-read fault
+  and stay as built. Their sign-off configurations were not run again in
+  this release; their netlists and DEFs are byte for byte those of run
+  release-1.5b (`make release-unchanged`). The record runs of releases 1.6
+  and 1.7 were made in the working tree, and a clean-clone run with the
+  release bars (`make signoff-1.6 signoff-1.7 SIGNOFF_FLAGS=--release`,
+  `make handoff-1.6 handoff-1.7`) is still to be made.
+- CI follows the delivered revision only: the bench of release 1.6 with
+  coverage and mutants, the bench of release 1.7, the revision's slice
+  through placement with the floorplan and scan check and its refusals,
+  equivalence of the placed slice with the RTL and its refusal, the early
+  sign-off of the slice and of release 1.6's top, and the sector CRC check.
+  The benches of releases 1.0 to 1.5 and the flow of release 1.0, whose RTL
+  and scripts no longer change, left CI and run in `make signoff`. On a
+  clean clone of e6ce357, beside a sign-off run, CI passed in 751 s. The
+  run before it took 1,587 s, nearly all of it the compile of the bench,
+  until the bench patch gave each test a process of its own (run record
+  "Releases 1.6 and 1.7: status reads in a core reset").
 ## Layout
 
 - `rtl/` holds the RTL (`common/` for the package and the wrappers of the
@@ -437,7 +518,9 @@ To rebuild and hand off from a clean checkout:
   hand-off stages.
 - `eco/` holds the ECOs on released layouts: the RTL and bench patches and
   the scripts of each (`eco/eco1/` for release 1.1, `eco/eco2/` for the
-  metal-only change of release 1.3 with its connection table).
+  metal-only change of release 1.3 with its connection table, `eco/eco3/`
+  for releases 1.6 and 1.7, with the steps shared from ECO 3 on in
+  `eco/new_cells.tcl`).
 - `signoff/` holds the sign-off configuration, the locked limits and the
   open items. `designs/` holds each level's design description.
 - `doc/` holds the plan, the interface specification, the integration notes
@@ -451,10 +534,11 @@ To rebuild and hand off from a clean checkout:
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-bench with mutants, the lock, design and bench groups of the ECO's
-configuration on the patched copy, the slice flow through the placed-design check,
-equivalence of the placed slice with the RTL, the early sign-off of both
-levels and the project's own checks, each with its refusal on a bad input.
+bench of release 1.6 with coverage and mutants and that of release 1.7, the
+low-power revision's slice flow through the placed-design check with the
+floorplan and scan check, equivalence of the placed slice with the RTL, the
+early sign-off of the slice and of release 1.6's top, and the project's own
+checks, each with its refusal on a bad input.
 
 - `make synth` synthesizes both levels, `make place` takes them through
   placement.
@@ -471,6 +555,9 @@ levels and the project's own checks, each with its refusal on a bad input.
 - `make saturation-eco1 saturation-eco1-refuses` runs the saturation test of
   the counters on the patched RTL, and on release 1.0's RTL, where it must
   fail.
+- `make signoff-1.6` and `make signoff-1.7` build every release and sign
+  off release 1.6 or 1.7 with its project checks, and `make handoff-1.6`
+  and `make handoff-1.7` write and read back their views.
 - `make signoff-1.5` builds every release and signs off release 1.5 with
   its project checks, `make lp-handoff` writes release 1.5's views, `make
   power-breakdown POWER_CONFIG=NAME` breaks a configuration's sign-off
