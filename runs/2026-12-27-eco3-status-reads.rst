@@ -188,7 +188,8 @@ each test inside its own ``fork``/``join``, which makes a function of each
 test (the largest 17,330 lines) spread over eleven files. The generated
 model then compiled in 146 s on four jobs, against about 20 minutes, and
 the bench check of eco3-signoff-2 took 508 s against 1,959 s. The clean-clone
-CI run on e6ce357 passed in 751 s, beside the sign-off run of release 1.6.
+CI run on e6ce357 passed in 751 s, beside the sign-off run of release 1.6,
+and the one on 0dc675f in 512 s with the machine otherwise idle.
 
 Not run
 -------

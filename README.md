@@ -501,7 +501,8 @@ To rebuild and hand off from a clean checkout:
   sign-off of the slice and of release 1.6's top, and the sector CRC check.
   The benches of releases 1.0 to 1.5 and the flow of release 1.0, whose RTL
   and scripts no longer change, left CI and run in `make signoff`. On a
-  clean clone of e6ce357, beside a sign-off run, CI passed in 751 s. The
+  clean clone of 0dc675f with the machine otherwise idle CI passed in 512
+  s, and on e6ce357 beside a sign-off run in 751 s. The
   run before it took 1,587 s, nearly all of it the compile of the bench,
   until the bench patch gave each test a process of its own (run record
   "Releases 1.6 and 1.7: status reads in a core reset").
